@@ -1,0 +1,2 @@
+include = "signoff/dir_slice.limits.toml"
+design = "design.json"
