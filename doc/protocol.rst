@@ -113,7 +113,7 @@ After the snoops the tracker finishes the transaction and releases the entry.
      - MemRd, grant M
      - M, owner R
 
-A response that does not fit the snoop (an S response to SnpInv, a Fwd response to a snoop without the forward flag, a response with no live tag) is counted in the tracker's error register, and an S response to SnpInv is taken as its I form.
+A response that does not fit the snoop (an S response to SnpInv, a Fwd response from an agent that was not the owner, a response with no live tag) is counted in the tracker's error register, and an S response to SnpInv is taken as its I form.
 
 Evictions
 ---------
@@ -128,7 +128,7 @@ A lookup is a retry, with no write, when it must allocate and every way of the s
 Uncorrectable entries
 ---------------------
 
-When a GetS or GetM finds no matching way and some way of the set fails ECC beyond correction, the error is logged and the line is taken as held in M by an unknown agent. The bank returns a snoop result with the uncorrectable flag, and the tracker sends SnpInv (GetM) or SnpData (GetS) to every agent except R, with the owner and forward flags. If an agent forwards data, the transaction ends as for an owner snoop; otherwise it ends with MemRd. The failing way is the one written. A Put that meets an uncorrectable set gets PutAck and writes nothing.
+When a GetS or GetM finds no matching way and some way of the set fails ECC beyond correction, the error is logged and the line is taken as held in M by an unknown agent. The bank returns a snoop result with the uncorrectable flag, and the tracker sends SnpInv (GetM) or SnpData (GetS) to every agent except R, with the forward flag and without the owner flag. The owner flag is left off because an agent whose own request to the line is parked behind this transaction would stall an owner snoop, and neither transaction could finish. If an agent forwards data, the transaction ends as for an owner snoop; otherwise it ends with MemRd. The failing way is the one written. A Put that meets an uncorrectable set gets PutAck and writes nothing.
 
 Bias
 ----

@@ -11,7 +11,7 @@ package dir_pkg;
   localparam int INPUT_CREDITS = 8;
   localparam int OUTPUT_CREDITS = 8;
   localparam int MACROS = 34;
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = 8;
   localparam int TRACKER_QUEUE_DEPTH = 4;
   localparam int RESET_MIN_CYCLES = 8;
 
