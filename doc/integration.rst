@@ -1,0 +1,142 @@
+Integration notes
+=================
+
+The directory slice is delivered as one hard block, ``dir_slice``, placed once for each home agent next to its mesh stop. Inside it the four ``dir_bank`` copies and the ``dir_tracker`` are hardened partitions, and the chip sees only the top's abstract. These notes cover what the chip team needs to place it, connect it, constrain it and bring it up. The ports and their rules are specified in ``doc/interface.rst``, and the design in ``doc/plan.rst``.
+
+Pins
+----
+
+All six channels sit on the south edge, in the mesh stop's order from west to east. Within a channel the flit comes first, bit 0 westmost, and its ``valid`` and ``credit`` follow just east of the flit's top bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order from west
+     - pins
+     - count
+   * - 1
+     - ``hreq_flit[0]`` to ``hreq_flit[79]``, ``hreq_valid``, ``hreq_credit``
+     - 82
+   * - 2
+     - ``dreq_flit[0]`` to ``dreq_flit[79]``, ``dreq_valid``, ``dreq_credit``
+     - 82
+   * - 3
+     - ``srsp_flit[0]`` to ``srsp_flit[39]``, ``srsp_valid``, ``srsp_credit``
+     - 42
+   * - 4
+     - ``cmp_flit[0]`` to ``cmp_flit[47]``, ``cmp_valid``, ``cmp_credit``
+     - 50
+   * - 5
+     - ``snp_flit[0]`` to ``snp_flit[71]``, ``snp_valid``, ``snp_credit``
+     - 74
+   * - 6
+     - ``mreq_flit[0]`` to ``mreq_flit[63]``, ``mreq_valid``, ``mreq_credit``
+     - 66
+
+That is 396 pins on the south edge. The input channels therefore sit over the ingress at the west end of the logic strip, and the output channels over the egress at the east end.
+
+The north edge carries the clock, the reset and the test pins. From west to east they are ``scan_in[0]`` to ``scan_in[49]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, and ``scan_out[0]`` to ``scan_out[49]``, 104 pins in all, with the clock and reset near the middle of the edge. Pins on the south and north edges are on M5 and M7. The block uses M1 to M7 for signals, and its power mesh takes M8 and M9.
+
+Timing at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - budget outside the slice
+   * - channel inputs and outputs
+     - 470 ps, counted from the mean clock arrival at the slice's registers, for an abutting mesh stop
+   * - ``rst_n``
+     - 470 ps, for a reset controller flop next to the slice
+   * - test pins in scan shift
+     - 4 ns at 100 MHz
+
+The slice is closed at 1.176 ns at SS, 0.63 V, 100 C, with 5% OCV, 35 ps setup and 8 ps hold uncertainty, with hold also closed at FF. The mesh stop's flops on these channels must meet the same budgets from their side. No port is on a divided or generated clock.
+
+Clock and reset
+---------------
+
+The slice has one clock, ``clk``, at 850 MHz in functional operation and BIST and at 100 MHz in scan shift. It has no other clock and no crossing inside. The clock must run while ``rst_n`` is low, since the reset is synchronous.
+
+``rst_n`` is active low and must come from a flop clocked by ``clk``, already synchronized. It must stay low for at least 8 cycles. The slice's mesh stop and every agent that caches lines of this slice must be reset together with it, because a reset drops every transaction and leaves the directory empty. After ``rst_n`` rises, the slice takes flits from the first cycle on, holds them in its input buffers while the directory initializes (about 132 cycles), and then serves them. No flit and no credit leaves the slice while ``rst_n`` is low.
+
+Credits
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - at reset
+   * - ``hreq``, ``dreq``, ``srsp``
+     - the sender's counter starts at 8, the depth of the slice's input buffer
+   * - ``cmp``, ``snp``, ``mreq``
+     - the slice's counter starts at 8, so the receiver must hold 8 flits of each channel
+
+A credit is a one-cycle pulse for each flit freed, in both directions. The receivers of ``cmp``, ``snp`` and ``mreq`` must return credits without waiting for the slice to take anything, or the slice can deadlock with them. The other rules that the agents and memory must keep are listed under system assumptions in the specification.
+
+Bring-up
+--------
+
+Configuration packets go on ``hreq``, and each is answered on ``cmp``. A typical boot runs as follows:
+
+1. Release ``rst_n`` after at least 8 cycles low, with the mesh stop and the agents reset too.
+2. Write ``DEV_LIMIT`` (0x0008) and ``DEV_BASE`` (0x0004) with the device memory range, as values of line address bits 39 to 8, and wait for both CfgAck completions. Until then every line is host-homed.
+3. If the SRAMs are to be tested, write 1 to ``BIST_CTRL`` (0x0010) and poll ``BIST_STATUS`` (0x0014) until done is set. Bit 2 of ``BIST_STATUS`` shows a failure, and ``BIST_FAIL0`` and ``BIST_FAIL1`` show which macro failed.
+4. Start coherent traffic.
+
+The home range must not change while any agent caches a line of this slice, since a line that moves to the other sub-table loses its record. Because BIST clears the directory, it may run only while no agent caches a line of this slice, at boot or after every agent has flushed. During BIST the slice refuses coherent requests with Err and keeps serving configuration packets.
+
+Test
+----
+
+Scan has 50 chains, each at most 400 flops, and no chain crosses a partition edge except through the top. Bank ``b`` owns chains ``6b`` to ``6b + 5``, the tracker owns 24 to 39 and the top 40 to 49. Shift runs at 100 MHz with ``test_mode`` at 1 and ``scan_en`` at 1. The scan flops have only an inverted output. Every stage of a chain inverts, and a chain of odd length returns the complement of what was shifted in. The scan map delivered with the block lists the flops of each chain in order.
+
+BIST is run from configuration packets and needs no test pin. It reports pass or fail for each of the 34 macros (numbered in the interface specification), and a run on an idle slice ends within 4,000 cycles.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that covers the die. The slice's static IR analysis feeds that mesh at points on a regular grid that stands for the SoC's bumps, with each bump fed as several points along the straps under its pad. The chip's own bump pattern must be at least as dense. The 3% static IR limit is split as 2.5% for the top's grid and 0.5% inside each partition. The chip's grid up to the slice's mesh is outside that budget. For IR, each 128x64 SRAM draws 2 mW and each 64x64 SRAM 1.5 mW, 67 mW for the 34 macros.
+
+Hand-off views
+--------------
+
+The Makefile is planned to build these views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - notes
+   * - GDS
+     - ``dir_slice`` (assembled), ``dir_bank``, ``dir_tracker``
+     - the assembled top contains the partitions
+   * - LEF abstract
+     - ``dir_slice``, ``dir_bank``, ``dir_tracker``
+     -
+   * - Liberty
+     - ``dir_slice``, ``dir_bank``, ``dir_tracker``
+     - SS, TT and FF, each written alone
+   * - netlist
+     - each level
+     - final Verilog, with scan
+   * - SPEF
+     - each level
+     - extracted from the final layout
+   * - SDC
+     - ``dir_slice`` in ``func``, ``bist`` and ``shift``
+     - the partitions' budgeted constraints beside them
+   * - flat timing
+     - both levels together
+     - with extracted parasitics, in every mode
+   * - BIST map
+     - all macros
+     - macro number, instance and fail bit
+   * - scan map
+     - all chains
+     - chain number, pins and flops in order
+
+Each Liberty view is written in a session with only its own corner loaded, from constraints without a driving cell on the clock port, so that it carries no clock-to-output of another corner. Every timing figure through an SRAM is an estimate, because the SRAMs have a typical view only.
