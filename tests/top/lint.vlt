@@ -1,0 +1,20 @@
+`verilator_config
+
+// Unused input bits and the bits that the top's queues drop
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*hreq_flit*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*dreq_flit*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*srsp_flit*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*cmp_in*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*mreq_in*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*tracker_snp_flit*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*tracker_cmp_flit*"
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*tracker_mreq_flit*"
+
+// Top's own chains are stitched in the netlist
+lint_off -rule UNUSEDSIGNAL -file "*dir_slice.sv" -match "*scan_in*"
+
+// Stand-in partitions and the package are not the top's own code
+lint_off -file "*tests/top/stand_in/*"
+lint_off -file "*tests/top/top_tb_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/dir_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dir_pkg.sv"
