@@ -606,6 +606,167 @@ Partition port budgets start at 70% of the period outside an input and 75% outsi
 Model checking
 --------------
 
-The protocol and the bank pipeline are model-checked in Murphi (``make model``, outside CI). The message model has a few agents and one line, the directory entry with its busy bit, the tracker's transaction and evict slot, one channel for each message class, the bank and tracker memory queues and a memory that serves one line in order. Any message that its receiver's state does not expect is an error. It checks that a line has at most one writer and no writer beside readers, that every read returns the newest store, that memory serves no stale line after a MemWr, and that every transaction finishes. The pipeline model follows one bank cycle by cycle with its four stages, bypass, victim buffer, busy bits, retries with release counts, and evict slots, with only the stalls and bypasses stated here. It checks that no lookup misses an update, that no victim entry or retry is lost, and that every request is served.
+The protocol and the bank pipeline were checked in Murphi before the RTL. Both models are in ``model/``, and ``make model`` runs them with rumur (Debian package ``rumur``), compiling each verifier with ``-O2 -mcx16``. The target is not part of CI. Every run must finish within five minutes on three threads. A run that takes longer fails.
 
-The results of both models, the decisions their writer had to take, and what each model leaves out to stay within five minutes are recorded here once the runs are complete.
+``model/messages.m`` is the protocol at message level. It has three agents and one line. The directory entry holds the stable state, and the tracker holds the transient state with its pending responses. Requests, snoops, responses, completions, data and memory requests each travel on their own channel with an arbitrary delay. The bank's memory queue and the tracker's memory queue (two entries each) share the memory request pins, and memory serves the line in arrival order. Any message that its receiver does not expect in its current state stops the check. Evictions are modelled as a lookup to another line of the set that can happen whenever the entry is valid and not busy.
+
+``model/bank_pipe.m`` is the bank pipeline cycle by cycle (L0 to L3), together with the tracker's issue, parking, retry and replay rules and the evict slots. It uses two agents and one set. The SRAM read in L0 returns old data under a write to the same address, and L2 takes each way from the newest of the L3 entry, the two writes before it and the SRAM. Each rule is one clock edge, and its parameters say what the agents and the egress do in that cycle.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - property
+     - form
+   * - messages
+     - single writer, multiple readers (S, SM_D, E and M are readable)
+     - invariant
+   * - messages
+     - every readable copy holds the data of the newest store
+     - invariant
+   * - messages
+     - a read that waited in IS_D_I returns data no older than the invalidation
+     - check on delivery
+   * - messages
+     - a MemRd never reaches memory ahead of a MemWr that was issued before it
+     - check at memory
+   * - messages
+     - with nothing in flight, the entry names exactly the copies that the agents hold
+     - invariant
+   * - messages
+     - every request completes and every writeback is pulled (from any state, the idle state can be reached)
+     - liveness
+   * - both
+     - no unexpected message, response or completion, and no second message in flight to one agent on one channel
+     - check on receipt
+   * - both
+     - no deadlock
+     - rumur deadlock check
+   * - bank_pipe
+     - the entry and victim buffer that L2 uses equal the ones last decided at L2
+     - check at L2
+   * - bank_pipe
+     - one owner per line, and no sharer beside an owner
+     - invariant
+   * - bank_pipe
+     - every copy is recorded by the directory, by a result in L3 or by a snoop on its way
+     - invariant
+   * - bank_pipe
+     - a request lookup never meets a busy entry, and a release always finds its busy entry
+     - check at L2
+   * - bank_pipe
+     - every request completes
+     - liveness
+
+Data is tracked as the number of stores by which a copy lags the newest store, saturating at two. For the IS_D_I read this is exact while fewer than two stores happen between the invalidation and the data, which is enough because a store is always optional in the model. Cover statements make each run prove that it reached the races below, and a cover that is never reached fails the run.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - result
+     - states
+     - time (s)
+   * - ``messages``
+     - 3 agents, queues of 2
+     - pass
+     - 915,155
+     - 32
+   * - ``bank_pipe``
+     - 1 way, 2 lines, 2 victim entries, liveness
+     - pass
+     - 61,380
+     - 16
+   * - ``bank_pipe_two_ways``
+     - 2 ways, 3 lines, 1 victim entry, no liveness, one arrival a cycle
+     - pass
+     - 2,007,860
+     - 132
+
+Times were taken on a shared machine with a load average of about 10. The whole target, including generating and compiling thirteen verifiers, took 7.5 minutes.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each fix of the plan and each agent rule was taken out once, and the model had to fail with the error named below. These runs are part of ``make model``, which saves the shortest trace of each as ``build/model/<run>.trace``. The bench case in the last column is the directed test that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - error
+     - bench case
+   * - ``messages_no_owner_stall``
+     - agents answer owner snoops at once
+     - an E copy that the directory does not record
+     - A's GetS is granted E by MemRd, and the data is held back. The line is evicted, so SnpInv with the owner flag and no forward flag reaches A first. A must hold its answer until the data arrives, then answer RspIHitSE. No MemWr is sent.
+   * - ``messages_no_stall_while_upgrading``
+     - agents in SM_D answer owner snoops at once
+     - CmpM arrives in IM_D
+     - A is the only sharer and sends GetM with the S flag. CmpM is held in the completion channel. The line is evicted and SnpInv with the owner flag reaches A first. A holds the snoop until CmpM, then answers RspIFwdM, and the evict slot sends MemWr for A.
+   * - ``messages_stall_every_snoop``
+     - agents stall every snoop while they wait
+     - deadlock
+     - A and B share the line and both send GetM with the S flag in one cycle. The first one snoops the other without the owner flag. That agent answers RspIHitSE at once. The first gets CmpM, and the second then gets the data from it through SnpInv with both flags.
+   * - ``messages_stall_on_putack``
+     - agents stall snoops while they wait for PutAck
+     - deadlock
+     - A holds E and sends PutE. B's GetS sends SnpData to A, which arrives first. A answers RspIHitSE at once, B gets MemRd with grant E, and A's PutE then gets PutAck alone.
+   * - ``messages_release_before_memwr``
+     - releases do not wait for the MemWr to leave the pins
+     - MemRd reaches memory ahead of an older MemWr
+     - A holds M. The line is evicted and A answers RspIFwdM. With ``mreq`` credits held back, B sends GetS to the line. When the credits return, MemWr for A must leave before MemRd for B.
+   * - ``bank_pipe_victim_plan``
+     - the L2 victim compare and free count see neither the insertion nor the removal in L3
+     - L2 reads a stale victim buffer
+     - A owns L1 in a full set. A lookup that evicts L1 is followed in the next cycle by A's PutM to L1. The PutM must be retried, not acknowledged as stale, and gets PutAck after the victim release. Exactly one MemWr (from the evict slot) is sent.
+   * - ``bank_pipe_victim_insert_hidden``
+     - L2 does not see the insertion in L3
+     - two owners
+     - A owns L1 in a full set. B's GetS to another line of the set evicts L1, and C's GetS to L1 reaches the bank in the next cycle. C must be retried until the victim release, and A gets SnpInv before C gets any grant.
+   * - ``bank_pipe_victim_removal_hidden``
+     - L2 does not see the removal in L3
+     - deadlock
+     - L1 sits in the victim buffer. C's GetS to L1 reaches the bank one cycle behind the victim release. C must complete with MemRd and grant E.
+   * - ``bank_pipe_two_bypass_writes``
+     - L2 takes only L3 and one write before it
+     - L2 reads a stale entry
+     - A set has one invalid way. X's GetS allocates it, and Y's GetS to another line of the set reaches the bank three cycles after X. Y must find the set full and evict, never overwrite X's way. The test sweeps the gap from 0 to 4 cycles.
+   * - ``bank_pipe_retry_without_count``
+     - a retry always waits for the next release
+     - deadlock
+     - L1 sits in the victim buffer. C's GetS to L1 is in the pipeline when the victim release is issued, so it is retried. It must be replayed at once and complete.
+
+Decisions
+~~~~~~~~~
+
+The models settle these points, which the specification must state.
+
+* An agent stalls a snoop with the owner flag while it waits for data or a grant (IS_D, IM_D, SM_D). This includes the back-invalidation of an eviction, which carries the owner flag without the forward flag.
+* An agent in IS_D that gets SnpInv without the owner flag answers RspIHitI at once. The data that arrives later serves the one access that waits for it and is then dropped.
+* An agent in SM_D that gets SnpInv without the owner flag answers RspIHitSE and waits for data. Its GetM still carries the S flag, and the directory ends it with MemRd and grant M because the agent has left the sharer vector.
+* An agent with a Put outstanding answers every snoop at once and never keeps a copy. With dirty data it forwards the data for SnpData and for SnpInv with the forward flag, and it keeps the data for memory's pull after SnpData or a back-invalidation. Its Put is then stale and gets PutAck alone.
+* An E owner does not forward. It answers SnpData with RspSHitSE or RspIHitSE.
+* When memory is slow, one agent can owe memory more than two writebacks of one line. Memory pulls them in order, and the MemWr must tell the agent which one it pulls.
+* The pull is complete when the MemWr reaches memory, so a MemRd that arrives later returns the pulled data.
+* Responses never wait and snoops wait only for the agent's stall. The models give every link an arbitrary delay, so every order of arrival is checked.
+* A tracker entry retires when its release is issued. A request parked on the line is replayed behind the release and sees its write through the L3 bypass.
+* A retry that reaches the tracker in the cycle in which a release is issued counts that release. Up to four releases can be issued between a lookup's issue and its retry in the model's timing, so the release count must not wrap within that interval.
+* The address match of a new request ignores an entry that retires in the same cycle. Two requests to one line that arrive in one cycle are ordered, and the second parks behind the first.
+* The victim is the lowest invalid way, else the lowest way that is not busy, and it takes the lowest free victim entry. Evict slot releases are issued before entry releases.
+* A request lookup cannot meet a busy entry, because requests to a line with a live entry are parked. The bank may treat it as an error.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has one line, three agents and memory queues of two entries, against four in the design. It omits uncorrectable entries, bias, the two homes, configuration and BIST, and it never uses CmpS or CmpE. Agents never drop a line silently and never send GetM from E. The data network, the completion channel and the snoop channel hold one message per agent, which the checks show is never exceeded for one line.
+
+The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.
