@@ -1,4 +1,4 @@
-// Directory bank partition: ports only, body to follow
+// Directory bank partition: 128 sets of 4 ways for each home, in eight 128x64 SRAMs
 module dir_bank
   import dir_pkg::*;
 (
@@ -75,5 +75,168 @@ module dir_bank
 
   output logic                          init_done
 );
+
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Scan chains are stitched after placement
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, cfg_wdata[31:2]};
+  assign scan_out = '0;
+
+  // Macros, index 4 * sub-table + way
+  logic [7:0]        sram_rd_en;
+  logic [SET_W-1:0]  sram_rd_addr;
+  logic [7:0][63:0]  sram_rd_data;
+  logic [7:0]        sram_wr_en;
+  logic [SET_W-1:0]  sram_wr_addr;
+  logic [63:0]       sram_wr_data;
+
+  sram_2p_128x64 u_sram_h0 (.clk(clk), .rd_en(sram_rd_en[0]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[0]), .wr_en(sram_wr_en[0]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h1 (.clk(clk), .rd_en(sram_rd_en[1]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[1]), .wr_en(sram_wr_en[1]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h2 (.clk(clk), .rd_en(sram_rd_en[2]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[2]), .wr_en(sram_wr_en[2]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h3 (.clk(clk), .rd_en(sram_rd_en[3]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[3]), .wr_en(sram_wr_en[3]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d0 (.clk(clk), .rd_en(sram_rd_en[4]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[4]), .wr_en(sram_wr_en[4]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d1 (.clk(clk), .rd_en(sram_rd_en[5]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[5]), .wr_en(sram_wr_en[5]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d2 (.clk(clk), .rd_en(sram_rd_en[6]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[6]), .wr_en(sram_wr_en[6]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d3 (.clk(clk), .rd_en(sram_rd_en[7]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[7]), .wr_en(sram_wr_en[7]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+
+  // Initialization
+  logic             bist_active;
+  logic             init_write;
+  logic [SET_W-1:0] init_set;
+
+  bank_init u_init (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .bist_mode   (bist_mode),
+    .bist_active (bist_active),
+    .init_write  (init_write),
+    .init_set    (init_set),
+    .init_done   (init_done)
+  );
+
+  // Lookup pipeline
+  logic [7:0]       func_rd_en;
+  logic [SET_W-1:0] func_rd_addr;
+  logic [7:0]       func_wr_en;
+  logic [SET_W-1:0] func_wr_addr;
+  logic [63:0]      func_wr_data;
+  logic [2:0]       corrected;
+  logic             uncorrectable;
+  logic             uncorrectable_home;
+  logic [SET_W-1:0] uncorrectable_set;
+  logic [1:0]       uncorrectable_way;
+  logic [1:0]       inject;
+  logic             inject_done;
+
+  dir_pipe u_pipe (
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .bank_id            (bank_id),
+    .ready              (init_done),
+    .lk_valid           (lk_valid),
+    .lk_kind            (lk_kind),
+    .lk_ttag            (lk_ttag),
+    .lk_home            (lk_home),
+    .lk_set             (lk_set),
+    .lk_tag             (lk_tag),
+    .lk_req             (lk_req),
+    .lk_agent           (lk_agent),
+    .lk_txn             (lk_txn),
+    .lk_state           (lk_state),
+    .lk_owner           (lk_owner),
+    .lk_sharers         (lk_sharers),
+    .read_enable        (func_rd_en),
+    .read_set           (func_rd_addr),
+    .read_data          (sram_rd_data),
+    .write_enable       (func_wr_en),
+    .write_set          (func_wr_addr),
+    .write_word         (func_wr_data),
+    .corrected          (corrected),
+    .uncorrectable      (uncorrectable),
+    .uncorrectable_home (uncorrectable_home),
+    .uncorrectable_set  (uncorrectable_set),
+    .uncorrectable_way  (uncorrectable_way),
+    .inject             (inject),
+    .inject_done        (inject_done),
+    .rs_valid           (rs_valid),
+    .rs_kind            (rs_kind),
+    .rs_ttag            (rs_ttag),
+    .rs_targets         (rs_targets),
+    .rs_snoop_op        (rs_snoop_op),
+    .rs_owner_valid     (rs_owner_valid),
+    .rs_owner           (rs_owner),
+    .rs_forward         (rs_forward),
+    .rs_grant           (rs_grant),
+    .rs_bias            (rs_bias),
+    .rs_state           (rs_state),
+    .rs_sharers         (rs_sharers),
+    .rs_uncorrectable   (rs_uncorrectable),
+    .vic_valid          (vic_valid),
+    .vic_slot           (vic_slot),
+    .vic_home           (vic_home),
+    .vic_set            (vic_set),
+    .vic_tag            (vic_tag),
+    .vic_state          (vic_state),
+    .vic_owner          (vic_owner),
+    .vic_sharers        (vic_sharers),
+    .cmp_valid          (cmp_valid),
+    .cmp_flit           (cmp_flit),
+    .mreq_valid         (mreq_valid),
+    .mreq_flit          (mreq_flit)
+  );
+
+  // BIST collar
+  bank_collar u_collar (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .bist_mode    (bist_mode),
+    .bist_valid   (bist_valid),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_data    (bist_data),
+    .bist_active  (bist_active),
+    .bist_fail    (bist_fail),
+    .func_rd_en   (func_rd_en),
+    .func_rd_addr (func_rd_addr),
+    .func_wr_en   (func_wr_en),
+    .func_wr_addr (func_wr_addr),
+    .func_wr_data (func_wr_data),
+    .init_write   (init_write),
+    .init_addr    (init_set),
+    .sram_rd_en   (sram_rd_en),
+    .sram_rd_addr (sram_rd_addr),
+    .sram_wr_en   (sram_wr_en),
+    .sram_wr_addr (sram_wr_addr),
+    .sram_wr_data (sram_wr_data),
+    .sram_rd_data (sram_rd_data)
+  );
+
+  // Configuration registers
+  bank_regs u_regs (
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .cfg_valid          (cfg_valid),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata[1:0]),
+    .cfg_rvalid         (cfg_rvalid),
+    .cfg_rdata          (cfg_rdata),
+    .corrected          (corrected),
+    .uncorrectable      (uncorrectable),
+    .uncorrectable_home (uncorrectable_home),
+    .uncorrectable_set  (uncorrectable_set),
+    .uncorrectable_way  (uncorrectable_way),
+    .inject             (inject),
+    .inject_done        (inject_done),
+    .init_done          (init_done),
+    .bist_active        (bist_active)
+  );
 
 endmodule

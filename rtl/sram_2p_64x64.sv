@@ -1,0 +1,24 @@
+// 64x64 two-port register file, one read and one write a cycle
+module sram_2p_64x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [5:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [5:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (rd_en),
+    .wen_in    (wr_en),
+    .raddr_in  (rd_addr),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rd_data)
+  );
+
+endmodule
