@@ -38,7 +38,7 @@ module ack_collect
 );
 
   logic                        known_opcode;
-  logic                        shared_form;
+  logic                        keeps_line;
   logic                        forward_form;
   logic [AGENTS-1:0]           agent_onehot;
   logic [ENTRIES-1:0]          entry_select;
@@ -61,7 +61,7 @@ module ack_collect
 
   assign known_opcode = (rsp_opcode == RSP_IHITI) | (rsp_opcode == RSP_IHITSE) | (rsp_opcode == RSP_SHITSE)
                       | (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM);
-  assign shared_form = (rsp_opcode == RSP_SHITSE) | (rsp_opcode == RSP_SFWDM);
+  assign keeps_line = (rsp_opcode == RSP_SHITSE) | (rsp_opcode == RSP_SFWDM);
   assign forward_form = (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM);
 
   // Target of the response. After an uncorrectable GetS the vector collects
@@ -117,14 +117,14 @@ module ack_collect
   assign entry_may_forward = (owner_snoop | uncorrectable_snoop) & ~entry_fields[1];
   assign slot_may_forward = slot_fields[1] & (slot_fields[AGENT_W+1:2] == rsp_agent) & ~slot_fields[0];
 
-  assign entry_misfit = (shared_form & invalidate_snoop) | (forward_form & ~entry_may_forward);
-  assign slot_misfit = shared_form | (forward_form & ~slot_may_forward);
+  assign entry_misfit = (keeps_line & invalidate_snoop) | (forward_form & ~entry_may_forward);
+  assign slot_misfit = keeps_line | (forward_form & ~slot_may_forward);
 
   assign ack_entry = rsp_valid & known_opcode & entry_hit;
   assign ack_slot = rsp_valid & known_opcode & slot_hit;
   assign ack_index = rsp_ttag[INDEX_W-1:0];
   assign ack_agent = rsp_agent;
-  assign ack_kept = shared_form & ~invalidate_snoop & ~slot_hit;
+  assign ack_kept = keeps_line & ~invalidate_snoop & ~slot_hit;
   assign ack_forward = forward_form & (slot_hit ? slot_may_forward : entry_may_forward);
   assign unexpected = rsp_valid & (~known_opcode | ~(entry_hit | slot_hit)
                                  | (entry_hit & entry_misfit) | (slot_hit & slot_misfit));
