@@ -15,7 +15,7 @@ module bank_regs
 
   // ECC events from L2
   input  logic [2:0]       corrected,
-  input  logic             uncorrectable,
+  input  logic [2:0]       uncorrectable,
   input  logic             uncorrectable_home,
   input  logic [SET_W-1:0] uncorrectable_set,
   input  logic [1:0]       uncorrectable_way,
@@ -42,6 +42,8 @@ module bank_regs
   logic [COUNT_W-1:0] corrected_count;
   logic [COUNT_W-1:0] uncorrectable_count;
   logic [COUNT_W:0]   corrected_sum;
+  logic [COUNT_W:0]   uncorrectable_sum;
+  logic               logged;
   logic               last_valid;
   logic               last_home;
   logic [SET_W-1:0]   last_set;
@@ -65,6 +67,8 @@ module bank_regs
 
   // Error counters saturate
   assign corrected_sum = {1'b0, corrected_count} + (COUNT_W + 1)'(corrected);
+  assign uncorrectable_sum = {1'b0, uncorrectable_count} + (COUNT_W + 1)'(uncorrectable);
+  assign logged = uncorrectable != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,10 +84,12 @@ module bank_regs
       end else begin
         corrected_count <= corrected_sum[COUNT_W-1:0];
       end
-      if (uncorrectable && !(&uncorrectable_count)) begin
-        uncorrectable_count <= uncorrectable_count + 1'b1;
+      if (uncorrectable_sum[COUNT_W]) begin
+        uncorrectable_count <= '1;
+      end else begin
+        uncorrectable_count <= uncorrectable_sum[COUNT_W-1:0];
       end
-      if (uncorrectable) begin
+      if (logged) begin
         last_valid <= 1'b1;
         last_home <= uncorrectable_home;
         last_set <= uncorrectable_set;

@@ -128,7 +128,7 @@ module dir_bank
   logic [SET_W-1:0] func_wr_addr;
   logic [63:0]      func_wr_data;
   logic [2:0]       corrected;
-  logic             uncorrectable;
+  logic [2:0]       uncorrectable;
   logic             uncorrectable_home;
   logic [SET_W-1:0] uncorrectable_set;
   logic [1:0]       uncorrectable_way;

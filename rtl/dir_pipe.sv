@@ -35,7 +35,7 @@ module dir_pipe
 
   // ECC events and injection
   output logic [2:0]            corrected,
-  output logic                  uncorrectable,
+  output logic [2:0]            uncorrectable,
   output logic                  uncorrectable_home,
   output logic [SET_W-1:0]      uncorrectable_set,
   output logic [1:0]            uncorrectable_way,
@@ -114,16 +114,6 @@ module dir_pipe
     end
   endfunction
 
-  function automatic logic host_holds(input logic [1:0] state, input logic [AGENT_W-1:0] owner, input logic [AGENTS/2-1:0] host_sharers);
-    if (state == ST_S) begin
-      host_holds = |host_sharers;
-    end else if (state == ST_I) begin
-      host_holds = 1'b0;
-    end else begin
-      host_holds = ~owner[AGENT_W-1];
-    end
-  endfunction
-
   // L0: the set goes to the SRAMs of its home
 
   logic accept;
@@ -183,7 +173,7 @@ module dir_pipe
   logic [1:0]          l2_state;
   logic [AGENT_W-1:0]  l2_owner;
   logic [AGENTS-1:0]   l2_sharers;
-  entry_t              l2_way [WAYS];
+  entry_t [WAYS-1:0]   l2_way;
   logic [WAYS-1:0]     l2_bad;
   logic [WAYS-1:0]     l2_fixed;
   logic                l2_same_set;
@@ -205,25 +195,31 @@ module dir_pipe
   logic [SET_W-1:0]    l4_set;
   entry_t              l4_entry;
 
-  logic [63:0]         way_word [WAYS];
-  logic [56:0]         way_data [WAYS];
+  logic [WAYS-1:0][63:0] way_word;
+  entry_t [WAYS-1:0]   way_entry;
+  logic [WAYS-1:0][1:0] unused_spare;
   logic [WAYS-1:0]     way_corrected;
   logic [WAYS-1:0]     way_uncorrectable;
   logic                l1_after_l3;
   logic                l1_after_l4;
   logic [WAYS-1:0]     l1_from_l3;
   logic [WAYS-1:0]     l1_from_l4;
-  entry_t              l1_way [WAYS];
+  entry_t [WAYS-1:0]   l1_way;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_decode
     assign way_word[w] = l1_home ? read_data[WAYS + w] : read_data[w];
 
+    logic [ENTRY_W-1:0] data;
+
     ecc_decode u_decode (
       .word          (way_word[w]),
-      .data          (way_data[w]),
+      .data          (data),
       .corrected     (way_corrected[w]),
       .uncorrectable (way_uncorrectable[w])
     );
+
+    assign way_entry[w] = entry_t'(data[ENTRY_USED_W-1:0]);
+    assign unused_spare[w] = data[ENTRY_W-1:ENTRY_USED_W];
   end
 
   assign l1_after_l3 = (l3_home == l1_home) & (l3_set == l1_set);
@@ -238,7 +234,7 @@ module dir_pipe
       end else if (l1_from_l4[w]) begin
         l1_way[w] = l4_entry;
       end else begin
-        l1_way[w] = entry_t'(way_data[w][ENTRY_USED_W-1:0]);
+        l1_way[w] = way_entry[w];
       end
     end
   end
@@ -274,28 +270,66 @@ module dir_pipe
 
   // L2: merge the write in L3, compare, decide
 
+  // The same-set loop runs from the L3 entry through this stage back to L3. To keep
+  // it short, every flag that the decision needs is worked out for both sources of a
+  // way before the bypass mux, and the new bias is set branch by branch.
+  typedef struct packed {
+    logic valid;
+    logic busy;
+    logic state_s;
+    logic owned;
+    logic owner_is_requester;
+    logic requester_shares;
+    logic others_share;
+    logic host_holds;
+    logic host_others;
+    logic host_owner;
+  } flags_t;
+
+  function automatic flags_t flags_of(input logic [1:0] state, input logic [AGENT_W-1:0] owner, input logic [AGENTS-1:0] sharers, input logic busy, input logic [AGENT_W-1:0] agent);
+    logic [AGENTS-1:0] requester;
+    logic [AGENTS-1:0] others;
+    requester = agent_bit(agent);
+    others = sharers & ~requester;
+    flags_of.valid = state != ST_I;
+    flags_of.busy = busy;
+    flags_of.state_s = state == ST_S;
+    flags_of.owned = state[1];
+    flags_of.owner_is_requester = owner == agent;
+    flags_of.requester_shares = |(sharers & requester);
+    flags_of.others_share = |others;
+    flags_of.host_owner = ~owner[AGENT_W-1];
+    flags_of.host_others = |others[AGENTS/2-1:0];
+    flags_of.host_holds = state[1] ? ~owner[AGENT_W-1] : (state == ST_S) & |sharers[AGENTS/2-1:0];
+  endfunction
+
   logic [WAYS-1:0]     from_l3;
-  entry_t              way [WAYS];
+  entry_t [WAYS-1:0]   way;
+  flags_t [WAYS-1:0]   way_flags;
+  flags_t              l3_flags;
   logic [WAYS-1:0]     way_bad;
   logic [WAYS-1:0]     hit;
   logic [WAYS-1:0]     invalid;
   logic [WAYS-1:0]     idle;
   entry_t              found;
+  flags_t              found_flags;
   logic                any_hit;
   logic                any_bad;
   logic [WAYS-1:0]     bad_way;
 
   assign from_l3 = l3_write & {WAYS{l2_same_set}};
+  assign l3_flags = flags_of(l3_state, l3_owner, l3_sharers, l3_busy, l2_agent);
 
   // The entry in L3 always carries the tag of its own lookup
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way[w] = from_l3[w] ? l3_entry : l2_way[w];
+      way_flags[w] = from_l3[w] ? l3_flags : flags_of(l2_way[w].state, l2_way[w].owner, l2_way[w].sharers, l2_way[w].busy, l2_agent);
       way_bad[w] = l2_bad[w] & ~from_l3[w];
-      invalid[w] = way[w].state == ST_I;
-      idle[w] = ~way[w].busy;
+      invalid[w] = ~way_flags[w].valid;
+      idle[w] = ~way_flags[w].busy;
       if (from_l3[w]) begin
-        hit[w] = (l3_state != ST_I) & l2_same_tag;
+        hit[w] = l3_flags.valid & l2_same_tag;
       end else begin
         hit[w] = ~l2_bad[w] & (l2_way[w].state != ST_I) & (l2_way[w].tag == l2_tag);
       end
@@ -304,8 +338,10 @@ module dir_pipe
 
   always_comb begin
     found = '0;
+    found_flags = '0;
     for (int w = 0; w < WAYS; w++) begin
       found = found | (hit[w] ? way[w] : '0);
+      found_flags = found_flags | (hit[w] ? way_flags[w] : '0);
     end
   end
 
@@ -317,6 +353,8 @@ module dir_pipe
   logic [1:0]      victim_pointer;
   logic [1:0]      victim_index;
   logic [WAYS-1:0] victim_way;
+  entry_t          victim;
+  logic [1:0]      unused_victim;
 
   always_comb begin
     victim_index = victim_pointer;
@@ -328,6 +366,8 @@ module dir_pipe
   end
 
   assign victim_way = WAYS'(1) << victim_index;
+  assign victim = way[victim_index];
+  assign unused_victim = {victim.busy, victim.bias};
 
   // Victim buffer
   logic       vb_match;
@@ -346,7 +386,7 @@ module dir_pipe
     .free        (vb_free),
     .free_slot   (vb_slot),
     .insert      (vb_insert),
-    .insert_tag  (way[victim_index].tag),
+    .insert_tag  (victim.tag),
     .remove      (vb_remove),
     .remove_slot (l2_ttag[1:0])
   );
@@ -362,12 +402,8 @@ module dir_pipe
   logic              is_putm;
   logic              is_get;
   logic [AGENTS-1:0] requester;
-  logic [AGENTS-1:0] found_holders;
-  logic [AGENTS-1:0] others;
-  logic              found_shared;
-  logic              found_owned;
-  logic              owner_is_requester;
-  logic              requester_shares;
+  logic              host_requester;
+  logic              release_host_holds;
   logic              need_way;
   logic              evict;
   logic              retry;
@@ -384,20 +420,16 @@ module dir_pipe
   assign is_get = is_gets | is_getm;
 
   assign requester = agent_bit(l2_agent);
-  assign found_holders = holders_of(found.state, found.owner, found.sharers);
-  assign others = found.sharers & ~requester;
-  assign found_shared = found.state == ST_S;
-  assign found_owned = found.state[1];
-  assign owner_is_requester = found.owner == l2_agent;
-  assign requester_shares = |(found.sharers & requester);
+  assign host_requester = ~l2_agent[AGENT_W-1];
+  assign release_host_holds = l2_state[1] ? ~l2_owner[AGENT_W-1] : (l2_state == ST_S) & |l2_sharers[AGENTS/2-1:0];
 
   // A Get that misses needs a way unless the set has an uncorrectable one
   assign need_way = is_get & ~any_hit & ~any_bad;
   assign evict = need_way & ~|invalid;
-  assign retry = is_request & (vb_match | (any_hit & found.busy) | (evict & (~|idle | ~vb_free)));
+  assign retry = is_request & (vb_match | (any_hit & found_flags.busy) | (evict & (~|idle | ~vb_free)));
   assign met_bad = ~is_victim_release & ~any_hit & any_bad & ~(is_request & vb_match);
 
-  // Decision table
+  // Decision table; bias is set while no host agent holds a device-homed line
   logic [2:0]          kind;
   logic                write;
   logic [WAYS-1:0]     write_way;
@@ -425,6 +457,7 @@ module dir_pipe
     new_owner = found.owner;
     new_sharers = found.sharers;
     new_busy = found.busy;
+    new_bias = l2_home & ~found_flags.host_holds;
     snoop = 1'b0;
     snoop_inv = is_getm;
     targets = '0;
@@ -442,18 +475,19 @@ module dir_pipe
       kind = RS_RELEASED;
     end else if (is_release) begin
       kind = RS_RELEASED;
-      write = (any_hit & found.busy) | met_bad;
+      write = (any_hit & found_flags.busy) | met_bad;
       write_way = met_bad ? bad_way : hit;
       new_state = l2_state;
       new_owner = l2_owner;
       new_sharers = l2_sharers;
       new_busy = 1'b0;
+      new_bias = l2_home & ~release_host_holds;
     end else if (is_get && met_bad) begin
-      // Uncorrectable set: snoop everyone but the requester and write the failing way
+      // Uncorrectable set: snoop everyone but the requester, without the owner flag,
+      // and write the failing way
       kind = RS_SNOOP;
       snoop = 1'b1;
       targets = ~requester;
-      owner_flag = 1'b1;
       forward = 1'b1;
       grant = is_getm ? ST_M : ST_S;
       write = 1'b1;
@@ -462,6 +496,7 @@ module dir_pipe
       new_owner = l2_agent;
       new_sharers = is_getm ? '0 : requester;
       new_busy = 1'b1;
+      new_bias = l2_home & ~host_requester;
     end else if (is_get && !any_hit) begin
       send_memrd = 1'b1;
       grant = is_getm ? ST_M : ST_E;
@@ -471,12 +506,14 @@ module dir_pipe
       new_owner = l2_agent;
       new_sharers = '0;
       new_busy = 1'b0;
-    end else if (is_gets && found_shared) begin
+      new_bias = l2_home & ~host_requester;
+    end else if (is_gets && found_flags.state_s) begin
       send_memrd = 1'b1;
       grant = ST_S;
       write = 1'b1;
       new_sharers = found.sharers | requester;
-    end else if (is_gets && owner_is_requester) begin
+      new_bias = l2_home & ~found_flags.host_holds & ~host_requester;
+    end else if (is_gets && found_flags.owner_is_requester) begin
       // The owner asks again: answer as for a miss and leave the entry
       kind = RS_ERROR;
       send_memrd = 1'b1;
@@ -492,18 +529,20 @@ module dir_pipe
       new_state = ST_S;
       new_sharers = agent_bit(found.owner) | requester;
       new_busy = 1'b1;
+      new_bias = l2_home & ~found_flags.host_owner & ~host_requester;
     end else if (is_getm) begin
       grant = ST_M;
       write = 1'b1;
       new_state = ST_M;
       new_owner = l2_agent;
       new_sharers = '0;
-      if (found_shared ? |others : !owner_is_requester) begin
+      new_bias = l2_home & ~host_requester;
+      if (found_flags.state_s ? found_flags.others_share : !found_flags.owner_is_requester) begin
         kind = RS_SNOOP;
         snoop = 1'b1;
-        targets = found_shared ? others : agent_bit(found.owner);
-        owner_flag = ~found_shared;
-        forward = ~found_shared;
+        targets = found_flags.state_s ? (found.sharers & ~requester) : agent_bit(found.owner);
+        owner_flag = ~found_flags.state_s;
+        forward = ~found_flags.state_s;
         new_busy = 1'b1;
       end else begin
         send_cmpm = 1'b1;
@@ -511,17 +550,15 @@ module dir_pipe
     end else begin
       // Puts, and anything stale, get PutAck
       send_putack = 1'b1;
-      if ((is_puts && found_shared && requester_shares) || ((is_pute || is_putm) && found_owned && owner_is_requester)) begin
+      if ((is_puts && found_flags.state_s && found_flags.requester_shares) || ((is_pute || is_putm) && found_flags.owned && found_flags.owner_is_requester)) begin
         write = 1'b1;
         send_memwr = is_putm;
-        new_state = (is_puts && |others) ? ST_S : ST_I;
+        new_state = (is_puts && found_flags.others_share) ? ST_S : ST_I;
         new_owner = '0;
-        new_sharers = is_puts ? others : '0;
+        new_sharers = is_puts ? (found.sharers & ~requester) : '0;
+        new_bias = l2_home & ~(is_puts & found_flags.host_others);
       end
     end
-
-    // Bias is set while no host agent holds a device-homed line
-    new_bias = l2_home & ~host_holds(new_state, new_owner, new_sharers[AGENTS/2-1:0]);
   end
 
   assign vb_insert = l2_valid & evict & ~retry;
@@ -535,12 +572,16 @@ module dir_pipe
     end
   end
 
-  // ECC events
-  logic [WAYS-1:0] counted;
+  // ECC events, one for each way read from the SRAM
+  logic            reading;
+  logic [WAYS-1:0] counted_fixed;
+  logic [WAYS-1:0] counted_bad;
 
-  assign counted = l2_fixed & ~from_l3 & {WAYS{l2_valid & ~is_victim_release}};
-  assign corrected = 3'(counted[0]) + 3'(counted[1]) + 3'(counted[2]) + 3'(counted[3]);
-  assign uncorrectable = l2_valid & met_bad;
+  assign reading = l2_valid & ~is_victim_release;
+  assign counted_fixed = l2_fixed & ~from_l3 & {WAYS{reading}};
+  assign counted_bad = way_bad & {WAYS{reading}};
+  assign corrected = 3'(counted_fixed[0]) + 3'(counted_fixed[1]) + 3'(counted_fixed[2]) + 3'(counted_fixed[3]);
+  assign uncorrectable = 3'(counted_bad[0]) + 3'(counted_bad[1]) + 3'(counted_bad[2]) + 3'(counted_bad[3]);
   assign uncorrectable_home = l2_home;
   assign uncorrectable_set = l2_set;
   assign uncorrectable_way = way_index(bad_way);
@@ -578,7 +619,7 @@ module dir_pipe
     rs_owner <= found.owner;
     rs_forward <= forward;
     rs_grant <= grant;
-    rs_sharers <= found_holders;
+    rs_sharers <= holders_of(found.state, found.owner, found.sharers);
     rs_uncorrectable <= met_bad;
     l3_snoop_op <= snoop ? (snoop_inv ? SNP_INV : SNP_DATA) : 4'd0;
     l3_cmp_opcode <= send_cmpm ? CMP_CMPM : CMP_PUTACK;
@@ -596,13 +637,13 @@ module dir_pipe
     l3_bias <= new_bias;
     l3_busy <= new_busy;
     vic_slot <= vb_slot;
-    vic_tag <= way[victim_index].tag;
-    vic_state <= way[victim_index].state;
-    vic_owner <= way[victim_index].owner;
-    vic_sharers <= holders_of(way[victim_index].state, way[victim_index].owner, way[victim_index].sharers);
+    vic_tag <= victim.tag;
+    vic_state <= victim.state;
+    vic_owner <= victim.owner;
+    vic_sharers <= holders_of(victim.state, victim.owner, victim.sharers);
   end
 
-  assign l3_entry = '{busy: l3_busy, bias: l3_bias, sharers: l3_sharers, owner: l3_owner, state: l3_state, tag: l3_tag};
+  assign l3_entry = {l3_busy, l3_bias, l3_sharers, l3_owner, l3_state, l3_tag};
 
   // Result outputs
   assign rs_ttag = l3_ttag;

@@ -61,8 +61,10 @@ module victim_buffer
     end
   end
 
+  // The free entry takes the candidate victim in every cycle, so only its valid bit
+  // waits for the decision at L2. That keeps the decision off 39 enables per entry.
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (free) begin
       entry_home[free_slot] <= lookup_home;
       entry_set[free_slot] <= lookup_set;
       entry_tag[free_slot] <= insert_tag;

@@ -311,11 +311,12 @@ module dir_slice_tb;
     end
   endtask
 
-  // Throughput: host GetS that end in MemRd, device PutE that end in PutAck
+  // Throughput: host GetS to bank 0 that end in MemRd, device PutE to bank 1
+  // that end in PutAck, so each bank takes a lookup every cycle
   task automatic test_workload();
-    localparam int COUNT = 1100;
+    localparam int COUNT = 1000;
     localparam int WARMUP = 50;
-    localparam int WINDOW = 1000;
+    localparam int WINDOW = 900;
     logic [LINE_W-1:0] host_lines[$];
     logic [LINE_W-1:0] device_lines[$];
     int host_next;
@@ -324,8 +325,8 @@ module dir_slice_tb;
     longint sent_before;
     longint sent_after;
     for (int i = 0; i < COUNT; i++) begin
-      host_lines.push_back(make_line(2 * (i % 2), (i / 4) % SETS, (i / 2) % 2 == 1, i / 512));
-      device_lines.push_back(make_line(1 + 2 * (i % 2), (i / 4) % SETS, (i / 2) % 2 == 1, 16 + i / 512));
+      host_lines.push_back(make_line(0, (i / 2) % SETS, i % 2 == 1, i / 256));
+      device_lines.push_back(make_line(1, (i / 2) % SETS, i % 2 == 1, 16 + i / 256));
     end
 
     device_next = 0;
