@@ -1,6 +1,9 @@
 include = "signoff/dir_slice.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/dir_slice/synth/dir_slice.v"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
@@ -14,3 +17,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["flow/dir_slice/dir_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/dir_slice/dir_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/dir_slice/dir_slice.sdc"]
+
+[[macro]]
+name = "dir_bank"
+
+[[macro]]
+name = "dir_tracker"
+
+# Clock and reset pins
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Test pins outside the shift mode, where the specification gives them no budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Channel pins keep their mesh-stop budgets while scan shifts
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
