@@ -79,7 +79,9 @@
   "model": "model/refmodel.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dir_bank",
+    "dir_tracker"
   ],
   "platform": "asap7",
   "flow": {
