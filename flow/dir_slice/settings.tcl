@@ -1,0 +1,33 @@
+# Floorplan and flow settings of the slice top
+set block_lefs [list build/dir_bank/abstract/dir_bank.lef build/dir_tracker/abstract/dir_tracker.lef]
+set block_libs [dict create \
+    slow [list build/dir_bank/abstract/dir_bank_slow.lib build/dir_tracker/abstract/dir_tracker_slow.lib] \
+    typical [list build/dir_bank/abstract/dir_bank_typical.lib build/dir_tracker/abstract/dir_tracker_typical.lib] \
+    fast [list build/dir_bank/abstract/dir_bank_fast.lib build/dir_tracker/abstract/dir_tracker_fast.lib]]
+
+# Outline: partitions with plain channels between them, and the top's own logic in a strip
+# along the south edge, in the channels and above the tracker
+set core_margin 2.16
+set partition_channel 11.5
+set partition_halo 0.54
+set strip_utilization 0.54
+set strip_min_height 17.28
+
+# Partition origins sit on the 8.64 um grid that the M4 and M6 tracks and the rows share
+set stack_grid 8.64
+
+# Routing and pins
+set min_layer M2
+set max_layer M7
+set pin_layers {M5 M7}
+
+# Supply grid (width spacing pitch offset): standard cell straps on M5 and M6 as in the
+# partitions, M7 straps that join the partitions' M6 pins, and an M8 and M9 mesh
+set grid_m5 {0.12 0.072 5.4 0.3}
+set grid_m6 {0.288 0.096 5.4 0.513}
+set grid_m7 {0.544 0.256 10.8 1.0}
+set grid_m8 {1.6 0.8 25.0 2.0}
+set grid_m9 {1.6 0.8 25.0 2.0}
+
+# Placement
+set place_density 0.65

@@ -1,0 +1,61 @@
+# Tracker constraints in ps and fF, for the modes func, bist and shift
+# and for the flow's own mode, which leaves every mode pin free.
+set mode $::env(SIGNOFF_MODE)
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1176
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Mode pins
+if {$mode eq "func"} {
+    # Mission mode keeps scan and test logic idle; BIST select stays free so that its changes are timed here.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "bist"} {
+    # BIST runs at speed with scan and test logic idle.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    # The BIST select flop is held set, so that the collar drives every register file pin.
+    # Its cell has only an inverted output, so QN is held at 0.
+    set_case_analysis 0 [get_pins -hierarchical *bist_active*/QN]
+} elseif {$mode eq "shift"} {
+    # Scan shift forces the clock gates open, and scan_en stays live for capture cycles.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Partition ports, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {$mode ne "flow" || [get_name $port] ni {scan_en test_mode}} {
+        lappend inputs $port
+    }
+}
+set outputs [all_outputs]
+set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.75 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs
+if {$mode eq "flow"} {
+    # The flow gives scan_en and test_mode the whole period. They switch at shift speed only,
+    # and the sign-off modes hold them or time them at 10 ns.
+    set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+}

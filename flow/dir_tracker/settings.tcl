@@ -1,0 +1,30 @@
+# Floorplan and flow settings of the tracker
+set block_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set block_libs [dict create slow [list $lib_dir/fakeregfile_64x64.lib] typical [list $lib_dir/fakeregfile_64x64.lib] fast [list $lib_dir/fakeregfile_64x64.lib]]
+
+# Outline, height over width
+set utilization 0.54
+set aspect_ratio 2.0
+set core_margin 1.08
+
+# The two payload register files sit at the south end as a mirrored pair facing one channel
+set macro_master fakeregfile_64x64
+set pin_channel 4.0
+set macro_halo 1.0
+
+# Routing and pins
+set min_layer M2
+set max_layer M6
+set pin_layers {M4 M6}
+set south_pin_layers {M5}
+
+# Supply grid: M1 and M2 rails, M5 and M6 straps (width spacing pitch offset), pins on M6
+set grid_m5 {0.12 0.072 5.4 0.3}
+set grid_m6 {0.288 0.096 5.4 0.513}
+set grid_macro_m5 {0.12 0.072 2.16 0.6}
+
+# Placement
+set place_density 0.65
+
+# The top stacks bank 2 on bank 0 at this grid, which the bank-facing pins follow
+set stack_grid 8.64
