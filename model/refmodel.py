@@ -9,9 +9,6 @@ request on their line and no eviction.
 """
 
 I, S, E, M = 0, 1, 2, 3
-STATE_NAMES = "ISEM"
-
-AGENTS = 16
 GRANT_NAMES = {S: "s", E: "e", M: "m"}
 
 
@@ -57,9 +54,6 @@ class Result:
 
     def lines(self):
         return self.snoops + self.completions + self.memory
-
-    def snoop_free(self):
-        return not self.snoops
 
 
 class Slice:
@@ -145,7 +139,7 @@ class Slice:
                 self._memory_read(result, agent, E, line, entry)
             else:
                 self._snoop(result, owner, "data", True, True)
-                response, forwarded = self._answer(owner, line, "data", True, keep)
+                response, _ = self._answer(owner, line, "data", True, keep)
                 if response == "sfwdm":
                     self._memory_write(result, owner)
                     self._set_entry(entry, S, sharers={owner, agent})

@@ -229,6 +229,7 @@ package bench_pkg;
     int write_count;
 
     // Observation log and statistics
+    snoop_t last_snoop;
     bit log_on;
     string log_text[$];
     longint log_cycle[$];
@@ -469,9 +470,13 @@ package bench_pkg;
     function void check_line(logic [LINE_W-1:0] line);
       int owners;
       int readers;
+      int newest;
       line_copy c;
       owners = 0;
       readers = 0;
+      // Read the newest version once, ahead of the loop. With the call inside
+      // the loop, Verilator 5.046 drops the owner and reader check below.
+      newest = latest_of(line);
       for (int a = 0; a < AGENTS; a++) begin
         if (copies.exists({4'(a), line})) begin
           c = copies[{4'(a), line}];
@@ -481,8 +486,8 @@ package bench_pkg;
           if (c.state == ST_S) begin
             readers++;
           end
-          if (c.state != ST_I && c.data != latest_of(line)) begin
-            fail($sformatf("agent %0d holds version %0d of line %010h, newest is %0d", a, c.data, line, latest_of(line)));
+          if (c.state != ST_I && c.data != newest) begin
+            fail($sformatf("agent %0d holds version %0d of line %010h, newest is %0d", a, c.data, line, newest));
           end
         end
       end
@@ -852,6 +857,7 @@ package bench_pkg;
     function void take_snoop(logic [SNP_FLIT_W-1:0] flit, longint seen);
       snoop_t s;
       s = decode_snoop(flit);
+      last_snoop = s;
       log_flit($sformatf("snp %0d %s %0d %0d", s.target, snoop_name(s.opcode), s.owner, s.forward), seen);
       if (trace) begin
         $display("trace %0d: snp line %010h ttag %0d requester %0d txn %02h", seen, s.line, s.ttag, s.req_agent, s.req_txn);
@@ -1182,18 +1188,15 @@ package bench_pkg;
       // Output channels, one flit each a cycle
       if (cmp_buffer.size() > 0 && !cmp_hold && chance(cmp_ready_percent)) begin
         drive_cmp_credit = 1;
-        void'(cmp_seen.pop_front());
-        take_completion(cmp_buffer.pop_front(), seen);
+        take_completion(cmp_buffer.pop_front(), cmp_seen.pop_front());
       end
       if (snp_buffer.size() > 0 && !snp_hold && chance(snp_ready_percent)) begin
         drive_snp_credit = 1;
-        void'(snp_seen.pop_front());
-        take_snoop(snp_buffer.pop_front(), seen);
+        take_snoop(snp_buffer.pop_front(), snp_seen.pop_front());
       end
       if (mreq_buffer.size() > 0 && !mreq_hold && chance(mreq_ready_percent)) begin
         drive_mreq_credit = 1;
-        void'(mreq_seen.pop_front());
-        take_memory_request(mreq_buffer.pop_front(), seen);
+        take_memory_request(mreq_buffer.pop_front(), mreq_seen.pop_front());
       end
 
       // Memory, data network and snoop responses

@@ -26,6 +26,8 @@ module dir_slice_tb;
   localparam int HOST_TAG = 32'h0000_0200;
   localparam int DEVICE_TAG = 32'h0080_0200;
   localparam int BIST_LIMIT = 4000;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int ACCEPTED_GOAL = 1980;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -216,6 +218,9 @@ module dir_slice_tb;
       if (!poll.read_data[1]) begin
         running_seen = poll.sent_cycle;
       end
+      if (poll.read_data[0] == poll.read_data[1]) begin
+        env.fail($sformatf("BIST_STATUS reads %0h, busy and done must differ once a run has started", poll.read_data[2:0]));
+      end
     end while (!poll.read_data[1] && env.cycle - start.sent_cycle < 3 * BIST_LIMIT);
     elapsed = poll.result_cycle - start.sent_cycle;
     if (!poll.read_data[1]) begin
@@ -257,7 +262,7 @@ module dir_slice_tb;
   endtask
 
   task automatic check_bist_pass();
-    cfg_check(REG_BIST_STATUS, 32'h6, 32'h2, "BIST_STATUS done and no fail");
+    cfg_check(REG_BIST_STATUS, 32'h7, 32'h2, "BIST_STATUS done and no fail");
     cfg_check(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0");
     cfg_check(REG_BIST_FAIL1, 32'h3, 32'h0, "BIST_FAIL1");
   endtask
@@ -324,6 +329,7 @@ module dir_slice_tb;
     longint start;
     longint sent_before;
     longint sent_after;
+    longint accepted;
     for (int i = 0; i < COUNT; i++) begin
       host_lines.push_back(make_line(0, (i / 2) % SETS, i % 2 == 1, i / 256));
       device_lines.push_back(make_line(1, (i / 2) % SETS, i % 2 == 1, 16 + i / 256));
@@ -370,7 +376,11 @@ module dir_slice_tb;
     if (sent_after == 0) begin
       env.fail("the request streams ended before the measurement window");
     end
-    $display("FIGURE accepted_per_kcycle %0d", (sent_after - sent_before) * 1000 / WINDOW);
+    accepted = (sent_after - sent_before) * 1000 / WINDOW;
+    if (accepted < ACCEPTED_GOAL) begin
+      env.fail($sformatf("%0d requests accepted a thousand cycles, the specification asks for %0d", accepted, ACCEPTED_GOAL));
+    end
+    $display("FIGURE accepted_per_kcycle %0d", accepted);
   endtask
 
   // Directed walk through the protocol tables, expected flits from the reference model
@@ -479,6 +489,9 @@ module dir_slice_tb;
         end
       end
     end
+    if (worst > LATENCY_LIMIT) begin
+      env.fail($sformatf("request latency of %0d cycles, the specification allows %0d", worst, LATENCY_LIMIT));
+    end
     $display("bench: %0d transactions of the walk checked against the reference model", walked);
     $display("FIGURE request_latency_cycles %0d", worst);
   endtask
@@ -571,20 +584,52 @@ module dir_slice_tb;
     int index;
     logic [31:0] fail0;
     logic [31:0] fail1;
+    logic [31:0] corrected;
     logic [MACROS-1:0] expected;
+    logic [LINE_W-1:0] line;
+    longint snoops;
     if (!$value$plusargs("stuck_index=%d", index) || !$test$plusargs("stuck_macro=")) begin
       env.stop("the fault run needs +stuck_macro and +stuck_index");
     end
     expected = MACROS'(1) << index;
     bist_start(start);
     bist_wait(start, elapsed, running_seen);
-    cfg_check(REG_BIST_STATUS, 32'h6, 32'h6, "BIST_STATUS done and failed");
+    cfg_check(REG_BIST_STATUS, 32'h7, 32'h6, "BIST_STATUS done and failed");
     cfg_read(REG_BIST_FAIL0, fail0);
     cfg_read(REG_BIST_FAIL1, fail1);
     if ({fail1[1:0], fail0} != expected) begin
       env.fail($sformatf("BIST fail bits %09h, expected only macro %0d (%09h)", {fail1[1:0], fail0}, index, expected));
     end
     $display("bench: BIST reports macro %0d failed after %0d cycles", index, elapsed);
+
+    // The result stays until the next start or reset
+    tick(200);
+    cfg_check(REG_BIST_STATUS, 32'h7, 32'h6, "BIST_STATUS later");
+    start_run();
+    cfg_check(REG_BIST_STATUS, 32'h7, 32'h0, "BIST_STATUS after reset");
+    cfg_check(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 after reset");
+    cfg_check(REG_BIST_FAIL1, 32'h3, 32'h0, "BIST_FAIL1 after reset");
+
+    // A stuck bit in a directory macro is a single-bit error on every read of
+    // its way. ECC corrects it, so a line held in that way is still found.
+    if (index < BANKS * 2 * WAYS) begin
+      wait_init();
+      for (int way = 0; way <= index % WAYS; way++) begin
+        line = make_line(index / 8, 9, index % 8 >= WAYS, way);
+        void'(env.issue(8 + way, OP_GETS, line));
+        wait_quiet();
+      end
+      snoops = env.snoop_count;
+      void'(env.issue(1, OP_GETS, line));
+      wait_quiet();
+      if (env.snoop_count != snoops + 1) begin
+        env.fail($sformatf("GetS of line %010h in the faulty way sent %0d snoops, expected one to its owner", line, env.snoop_count - snoops));
+      end
+      cfg_read(bank_reg(index / 8, 16'h00), corrected);
+      if (corrected == 0) begin
+        env.fail($sformatf("bank %0d corrected count stays 0 with a stuck data bit", index / 8));
+      end
+    end
   endtask
 
   // Reset of exactly RESET_MIN_CYCLES, at power-up and in mid-traffic
@@ -854,6 +899,25 @@ module dir_slice_tb;
       env.fail("bank 3 uncorrectable count stays 0");
     end
 
+    // Double-bit error in an entry held in E: the holder answers with S and must
+    // be among the sharers that the fan-out writes
+    line = make_line(1, 64, 1'b0, 1);
+    cfg_write(bank_reg(1, 16'h0C), 32'h3);
+    env.keep_mode = 1;
+    void'(env.issue(3, OP_GETS, line));
+    wait_quiet();
+    void'(env.issue(4, OP_GETS, line));
+    wait_quiet();
+    void'(env.issue(9, OP_GETS, line));
+    wait_quiet();
+    snoops = env.snoop_count;
+    void'(env.issue(5, OP_GETM, line));
+    wait_quiet();
+    env.keep_mode = -1;
+    if (env.snoop_count - snoops != 3) begin
+      env.fail($sformatf("GetM after the fan-out with an S answer: %0d snoops, expected 3", env.snoop_count - snoops));
+    end
+
     // Single-bit error is corrected
     line = make_line(0, 62, 1'b0, 1);
     cfg_write(bank_reg(0, 16'h0C), 32'h1);
@@ -966,6 +1030,109 @@ module dir_slice_tb;
     end
   endtask
 
+  // Two requests to one line in one cycle, one on each channel, from every
+  // stable state of the line
+  task automatic race_same_line_same_cycle();
+    logic [LINE_W-1:0] line;
+    logic [4:0] host_opcode[4];
+    logic [4:0] device_opcode[4];
+    host_opcode = '{OP_GETS, OP_GETM, OP_GETS, OP_GETM};
+    device_opcode = '{OP_GETS, OP_GETS, OP_GETM, OP_GETM};
+    for (int held = 0; held < 4; held++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        line = make_line((held + pair) % BANKS, 110 + pair, held % 2 == 1, 400 + 4 * held + pair);
+        case (held)
+          1: void'(env.issue(6, OP_GETS, line));
+          2: void'(env.issue(6, OP_GETM, line));
+          3: begin
+            void'(env.issue(6, OP_GETS, line));
+            wait_quiet();
+            void'(env.issue(14, OP_GETS, line));
+          end
+          default: ;
+        endcase
+        wait_quiet();
+        void'(env.issue(1 + pair, host_opcode[pair], line));
+        void'(env.issue(9 + pair, device_opcode[pair], line));
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // Responses with the tag of an open transaction from agents that were not
+  // snooped are counted and ignored
+  task automatic race_bogus_responses();
+    logic [LINE_W-1:0] line;
+    logic [RSP_FLIT_W-1:0] response;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint stalls;
+    line = make_line(2, 95, 1'b1, 1);
+    env.keep_mode = 1;
+    void'(env.issue(2, OP_GETS, line));
+    wait_quiet();
+    void'(env.issue(10, OP_GETS, line));
+    wait_quiet();
+    void'(env.issue(10, OP_PUTS, line));
+    wait_quiet();
+    cfg_read(REG_TRACKER + 16'h4, count_before);
+
+    // The owner stalls the snoop while its CmpM is held, so the transaction stays open
+    env.cmp_hold = 1;
+    void'(env.issue(2, OP_GETM, line));
+    tick(20);
+    stalls = env.stall_count;
+    void'(env.issue(12, OP_GETS, line));
+    while (env.stall_count == stalls) begin
+      tick();
+    end
+    response = '0;
+    response[RSP_OPCODE_LSB +: 4] = RSP_IHITI;
+    response[RSP_AGENT_LSB +: AGENT_W] = 4'd5;
+    response[RSP_TTAG_LSB +: TTAG_W] = env.last_snoop.ttag;
+    env.srsp_queue.push_back(response);
+    response[RSP_OPCODE_LSB +: 4] = RSP_IFWDM;
+    response[RSP_AGENT_LSB +: AGENT_W] = 4'd7;
+    env.srsp_queue.push_back(response);
+    tick(20);
+    env.cmp_hold = 0;
+    wait_quiet();
+    env.keep_mode = -1;
+    cfg_read(REG_TRACKER + 16'h4, count_after);
+    if (count_after != count_before + 2) begin
+      env.fail($sformatf("unexpected response count went from %0d to %0d, expected two more", count_before, count_after));
+    end
+  endtask
+
+  // Evictions of lines held in S by several agents, in E and in M: every holder
+  // is invalidated, so a GetM to each evicted line later finds no other copy
+  task automatic race_evict_holders();
+    logic [LINE_W-1:0] line[WAYS];
+    for (int way = 0; way < WAYS; way++) begin
+      line[way] = make_line(3, 96, 1'b1, 500 + way);
+    end
+    env.keep_mode = 1;
+    void'(env.issue(1, OP_GETS, line[0]));
+    wait_quiet();
+    void'(env.issue(9, OP_GETS, line[0]));
+    void'(env.issue(2, OP_GETS, line[1]));
+    void'(env.issue(10, OP_GETM, line[2]));
+    wait_quiet();
+    void'(env.issue(3, OP_GETS, line[0]));
+    void'(env.issue(11, OP_GETS, line[1]));
+    void'(env.issue(4, OP_GETS, line[3]));
+    wait_quiet();
+    for (int miss = 0; miss < 8; miss++) begin
+      void'(env.issue(miss % 2 == 0 ? 5 : 13, OP_GETS, make_line(3, 96, 1'b1, 510 + miss)));
+      wait_quiet();
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      void'(env.issue(way % 2 == 0 ? 7 : 15, OP_GETM, line[way]));
+      wait_quiet();
+    end
+    env.keep_mode = -1;
+  endtask
+
   // A GetS that evicts, followed at once by requests to every resident of the set
   task automatic race_victim_back_to_back();
     for (int way = 0; way < WAYS; way++) begin
@@ -982,6 +1149,167 @@ module dir_slice_tb;
     wait_quiet();
   endtask
 
+  // Back-to-back lookups that alternate between two sets of one sub-table.
+  // Each way is read while the next lookup's read of the other set is under
+  // way, in every macro of every bank.
+  task automatic race_read_timing();
+    logic [LINE_W-1:0] held[WAYS];
+    logic [LINE_W-1:0] missed[WAYS];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int home = 0; home < 2; home++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          held[way] = make_line(bank, 120 + home, home == 1, 2000 + way);
+          missed[way] = make_line(bank, 122 + home, home == 1, 2000 + way);
+          void'(env.issue(8 + way, OP_GETS, held[way]));
+          wait_quiet();
+        end
+        for (int way = 0; way < WAYS; way++) begin
+          void'(env.issue(way, OP_GETS, held[way]));
+          void'(env.issue(4 + way, OP_GETS, missed[way]));
+        end
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // An uncorrectable GetS in every bank, once while agents 0 to 3 and 8 to 11
+  // share the line and once with the other half. Every agent that keeps S must
+  // be in the entry that the release writes, so the GetM afterwards reaches it.
+  task automatic race_ecc_sharers();
+    logic [LINE_W-1:0] line;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int holders[8];
+    int requester;
+    int writer;
+    env.keep_mode = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < 8; i++) begin
+          holders[i] = (i % 4) + 8 * (i / 4) + 4 * half;
+        end
+        requester = 4 - 4 * half;
+        writer = 13 - 4 * half;
+        line = make_line(bank, 124 + half, (bank + half) % 2 == 1, 2100);
+
+        // The last sharer's GetS makes the directory write that the injection corrupts
+        for (int i = 0; i < 7; i++) begin
+          void'(env.issue(holders[i], OP_GETS, line));
+        end
+        wait_quiet();
+        cfg_write(bank_reg(bank, 16'h0C), 32'h3);
+        void'(env.issue(holders[7], OP_GETS, line));
+        wait_quiet();
+
+        cfg_read(bank_reg(bank, 16'h04), count_before);
+        void'(env.issue(requester, OP_GETS, line));
+        wait_quiet();
+        cfg_read(bank_reg(bank, 16'h04), count_after);
+        if (count_after != count_before + 1) begin
+          env.fail($sformatf("bank %0d uncorrectable count went from %0d to %0d", bank, count_before, count_after));
+        end
+        cfg_check(bank_reg(bank, 16'h08), 32'h8000_03FF, {1'b1, 21'h0, 2'd0, env.device_homed(line), set_of(line)},
+                  $sformatf("bank %0d last uncorrectable error", bank));
+
+        void'(env.issue(writer, OP_GETM, line));
+        wait_quiet();
+        void'(env.issue(writer, OP_PUTM, line));
+        wait_quiet();
+      end
+    end
+    env.keep_mode = -1;
+  endtask
+
+  // An uncorrectable GetS at every tracker entry. Snoops are held while the
+  // table fills, so the host requester of each line takes the next free entry,
+  // and the device agent that holds the line must keep it in S.
+  task automatic race_ecc_entries();
+    logic [LINE_W-1:0] line;
+    bench_op fill;
+    env.keep_mode = 1;
+    env.snp_hold = 1;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      line = make_line(entry % BANKS, 23 + entry / BANKS, entry % 2 == 1, 2200 + entry);
+      cfg_write(bank_reg(entry % BANKS, 16'h0C), 32'h3);
+      fill = env.issue(8 + entry % 8, OP_GETS, line);
+      wait_done(fill, "GetS that writes a corrupted entry");
+      void'(env.issue(entry % 8, OP_GETS, line));
+      tick(8);
+    end
+    cfg_check(REG_TRACKER + 16'h0, 32'hFFFF_FFFF, TRACKER_ENTRIES, "tracker live entries with the table full");
+    env.snp_hold = 0;
+    wait_quiet();
+    env.keep_mode = -1;
+  endtask
+
+  // Lines shared by two agents are evicted into every victim entry of every
+  // bank while snoops are held. Every back-invalidation must reach both sharers.
+  task automatic race_shared_victims();
+    logic [LINE_W-1:0] shared[WAYS];
+    env.keep_mode = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        shared[way] = make_line(bank, 1, bank % 2 == 1, 2400 + way);
+        void'(env.issue(1 + way, OP_GETS, shared[way]));
+        wait_quiet();
+        void'(env.issue(9 + way, OP_GETS, shared[way]));
+        wait_quiet();
+      end
+      env.snp_hold = 1;
+      for (int way = 0; way < WAYS; way++) begin
+        void'(env.issue(13, OP_GETS, make_line(bank, 1, bank % 2 == 1, 2410 + way)));
+      end
+      tick(60);
+      env.snp_hold = 0;
+      wait_quiet();
+      for (int way = 0; way < WAYS; way++) begin
+        if (env.copy_of(1 + way, shared[way]).state != ST_I || env.copy_of(9 + way, shared[way]).state != ST_I) begin
+          env.fail($sformatf("evicted line %010h of bank %0d is still shared", shared[way], bank));
+        end
+      end
+    end
+    env.keep_mode = -1;
+  endtask
+
+  // Dirty evictions wait together for the memory channel: one victim entry
+  // in banks 0 and 2, three in bank 1 and two in bank 3, so the slots that
+  // send MemWr are not adjacent. Reads from bank 3 fill the pins first, and
+  // GetS that snoop an E owner fill the tracker's own memory queue.
+  task automatic race_dirty_victims();
+    int evictions[BANKS] = '{1, 3, 1, 2};
+    logic [LINE_W-1:0] owned[6];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        void'(env.issue(way + 4 * (bank % 2), OP_GETM, make_line(bank, 2, 1'b0, 2500 + way)));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      owned[i] = make_line(i % BANKS, 3, 1'b1, 2510 + i);
+      void'(env.issue(8 + i, OP_GETS, owned[i]));
+    end
+    wait_quiet();
+
+    env.keep_mode = 0;
+    env.mreq_hold = 1;
+    for (int i = 0; i < OUTPUT_CREDITS; i++) begin
+      void'(env.issue(8 + i, OP_GETS, make_line(3, 4 + i, 1'b1, 2520 + i)));
+    end
+    tick(20);
+    for (int i = 0; i < 6; i++) begin
+      void'(env.issue(i, OP_GETS, owned[i]));
+    end
+    tick(60);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < evictions[bank]; i++) begin
+        void'(env.issue(14 + bank % 2, OP_GETS, make_line(bank, 2, 1'b0, 2530 + i)));
+      end
+    end
+    tick(100);
+    env.mreq_hold = 0;
+    wait_quiet();
+    env.keep_mode = -1;
+  endtask
+
   task automatic test_races();
     env.response_delay_max = 1;
     env.forward_delay_max = 2;
@@ -989,12 +1317,20 @@ module dir_slice_tb;
     race_put_crossing();
     race_upgrade_evicted();
     race_same_set_spacing();
+    race_same_line_same_cycle();
+    race_bogus_responses();
+    race_evict_holders();
     race_memory_order();
     race_victim_back_to_back();
     race_ecc();
     race_streaming_misses();
     race_hot_set();
     race_ecc_parked();
+    race_read_timing();
+    race_ecc_sharers();
+    race_ecc_entries();
+    race_shared_victims();
+    race_dirty_victims();
     check_tracker_idle();
   endtask
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run every entry of its run list
+# Build the top-level testbench with Verilator and run every entry of its run list in design.json
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,24 +7,15 @@ cd "$root"
 build=build/bench
 mkdir -p "$build"
 
-# Sources and runs from the design description, else every RTL source (packages first) and runs.txt
-design=designs/dir_slice.json
-if [[ -f $design ]]; then
-  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
-  mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-else
-  rtl=(rtl/dir_pkg.sv)
-  for file in rtl/*_pkg.sv rtl/*.sv rtl/macros/*.v; do
-    [[ " ${rtl[*]} " =~ " $file " ]] || rtl+=("$file")
-  done
-  bench=(tb/bench_pkg.sv tb/dir_slice_tb.sv)
-  mapfile -t runs < <(grep -v '^#' tests/bench/runs.txt | grep .)
-fi
+# Sources and runs from the design description, with the project's macro models
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+macros=(rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v)
 
 verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module dir_slice_tb -Mdir "$build/obj" -o dir_slice_tb \
-  "${rtl[@]}" "${bench[@]}" >"$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  "${rtl[@]}" "${macros[@]}" "${bench[@]}" >"$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 period=1.176
 status=0
