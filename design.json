@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault +stuck_macro=u_bank2.u_sram_d1 +stuck_bit=5 +stuck_value=1 +stuck_index=21",
+      "+test=bist_fault +stuck_macro=u_bank2.u_sram_d1 +stuck_bit=18 +stuck_value=1 +stuck_index=21",
       "+test=bist_fault +stuck_macro=u_payload_device +stuck_bit=62 +stuck_value=0 +stuck_index=33",
       "+test=reset",
       "+test=random +seed=1",

@@ -1310,6 +1310,73 @@ module dir_slice_tb;
     env.keep_mode = -1;
   endtask
 
+  // A GetS retries on a line in the victim buffer while seven releases go
+  // through its bank. The victim release is then the eighth since the GetS
+  // was allocated, so the three-bit release count is back at its value from
+  // then, and a replay that is under way when it is issued must still see the
+  // count move. GetS to bank 0 that wait for its credits hold entries 0 to 6,
+  // so the retried GetS takes entry 7.
+  task automatic race_retry_wrap();
+    logic [LINE_W-1:0] set_lines[WAYS];
+    logic [LINE_W-1:0] victim;
+    logic [31:0] live;
+    int filler;
+    for (int delay = 0; delay < 10; delay++) begin
+      flush_agents();
+      for (int way = 0; way < WAYS; way++) begin
+        set_lines[way] = make_line(1, 70, 1'b0, 2600 + way);
+        void'(env.issue(8 + way, OP_GETM, set_lines[way]));
+      end
+      for (int i = 0; i < 7; i++) begin
+        void'(env.issue(13, OP_GETM, make_line(1, 71 + i, 1'b0, 2610 + i)));
+      end
+      wait_quiet();
+
+      // Memory reads from bank 0 fill the pins and the bank's queue, so the
+      // victim's MemWr stays in the tracker
+      env.mreq_hold = 1;
+      for (int i = 0; i < 2 * OUTPUT_CREDITS; i++) begin
+        void'(env.issue(15, OP_GETS, make_line(0, 80 + i, 1'b0, 2620 + i)));
+      end
+      tick(60);
+      void'(env.issue(12, OP_GETS, make_line(1, 70, 1'b0, 2604)));
+      tick(60);
+      victim = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        if (env.copy_of(8 + way, set_lines[way]).state == ST_I) begin
+          victim = set_lines[way];
+        end
+      end
+      if (victim == '0) begin
+        env.stop("the miss to the full set evicted no line");
+      end
+
+      filler = 0;
+      live = '0;
+      while (live < 7 && filler < 40) begin
+        void'(env.issue(1 + filler % 7, OP_GETS, make_line(0, 100 + filler, 1'b0, 2640 + filler)));
+        filler++;
+        tick(30);
+        cfg_read(REG_TRACKER + 16'h0, live);
+      end
+      if (live != 7) begin
+        env.stop($sformatf("%0d tracker entries held instead of 7", live));
+      end
+      void'(env.issue(0, OP_GETS, victim));
+      tick(20);
+      for (int i = 0; i < 7; i++) begin
+        void'(env.issue(14, OP_GETM, make_line(1, 71 + i, 1'b0, 2610 + i)));
+      end
+
+      // The MemWr leaves at one of ten cycles, so in some trial a replay is
+      // under way when the victim release is issued
+      tick(100 + delay);
+      env.mreq_hold = 0;
+      wait_quiet();
+    end
+    flush_agents();
+  endtask
+
   task automatic test_races();
     env.response_delay_max = 1;
     env.forward_delay_max = 2;
@@ -1331,6 +1398,7 @@ module dir_slice_tb;
     race_ecc_entries();
     race_shared_victims();
     race_dirty_victims();
+    race_retry_wrap();
     check_tracker_idle();
   endtask
 
