@@ -35,7 +35,7 @@ All six channels sit on the south edge, in the mesh stop's order from west to ea
 
 That is 396 pins on the south edge. The input channels therefore sit over the ingress at the west end of the logic strip, and the output channels over the egress at the east end.
 
-The north edge carries the clock, the reset and the test pins. From west to east they are ``scan_in[0]`` to ``scan_in[49]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, and ``scan_out[0]`` to ``scan_out[49]``, 104 pins in all, with the clock and reset near the middle of the edge. Pins on the south and north edges are on M5 and M7. The block uses M1 to M7 for signals, and its power mesh takes M8 and M9.
+The north edge carries the clock, the reset and the test pins. From west to east they are ``scan_in[0]`` to ``scan_in[51]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, and ``scan_out[0]`` to ``scan_out[51]``, 108 pins in all, with the clock and reset near the middle of the edge. Pins on the south and north edges are on M5 and M7. The block uses M1 to M7 for signals, and its power mesh takes M8 and M9.
 
 Timing at the pins
 ------------------
@@ -91,7 +91,7 @@ The home range must not change while any agent caches a line of this slice, sinc
 Test
 ----
 
-Scan has 50 chains, each at most 400 flops, and no chain crosses a partition edge except through the top. Bank ``b`` owns chains ``6b`` to ``6b + 5``, the tracker owns 24 to 39 and the top 40 to 49. Shift runs at 100 MHz with ``test_mode`` at 1 and ``scan_en`` at 1. The scan flops have only an inverted output. Every stage of a chain inverts, and a chain of odd length returns the complement of what was shifted in. The scan map delivered with the block lists the flops of each chain in order.
+Scan has 52 chains, each at most 400 flops, and no chain crosses a partition edge except through the top. Bank ``b`` owns chains ``6b`` to ``6b + 5``, the tracker owns 24 to 39 and the top 40 to 51. Shift runs at 100 MHz with ``test_mode`` at 1 and ``scan_en`` at 1. The scan flops have only an inverted output. Every stage of a chain inverts, and a chain of odd length returns the complement of what was shifted in. The scan map delivered with the block lists the flops of each chain in order.
 
 BIST is run from configuration packets and needs no test pin. It reports pass or fail for each of the 34 macros (numbered in the interface specification), and a run on an idle slice ends within 4,000 cycles.
 

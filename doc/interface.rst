@@ -80,7 +80,7 @@ Ports
    * - ``scan_in``
      - in
      - 50
-     - chain inputs: bank b on bits 6b to 6b+5, tracker on 24 to 39, top on 40 to 49
+     - chain inputs: bank b on bits 6b to 6b+5, tracker on 24 to 39, top on 40 to 51
    * - ``scan_out``
      - out
      - 50

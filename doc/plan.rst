@@ -480,7 +480,7 @@ The march could not pass on the kit's model of the register file, which is singl
 Scan
 ~~~~
 
-Chains hold at most 400 flops, and none crosses a partition edge except through the top. Each level declares its scan ports in its RTL, its chains run from its ``scan_in`` ports to its ``scan_out`` ports, and the top joins them straight to its own north-edge pins. The chain count of each level follows from its flop count after synthesis. The planned counts are 6 for each bank (up to 2,400 flops), 16 for the tracker (6,400) and 10 for the top (4,000), which makes 50 chains. Synthesis maps flops to DFFHQN cells, with DFFHQx4 left out because it has no scan twin. A script swaps them for SDFH cells after the floorplan and stitches the chains by placement after global placement. The SDFH cells have only an inverted output, so every stage of a chain inverts. Clock gates are ICGx1 cells behind a wrapper, with their test enable on ``scan_en``.
+Chains hold at most 400 flops, and none crosses a partition edge except through the top. Each level declares its scan ports in its RTL, its chains run from its ``scan_in`` ports to its ``scan_out`` ports, and the top joins them straight to its own north-edge pins. The chain count of each level follows from its flop count after synthesis. The planned counts are 6 for each bank (up to 2,400 flops), 16 for the tracker (6,400) and 12 for the top (4,800), which makes 52 chains. The top holds 4,704 flops after synthesis, so ten chains would hold 471 flops each, and it takes twelve. Synthesis maps flops to DFFHQN cells, with DFFHQx4 left out because it has no scan twin. A script swaps them for SDFH cells after the floorplan and stitches the chains by placement after global placement. The SDFH cells have only an inverted output, so every stage of a chain inverts. Clock gates are ICGx1 cells behind a wrapper, with their test enable on ``scan_en``.
 
 Floorplan
 ---------

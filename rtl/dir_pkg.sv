@@ -18,7 +18,7 @@ package dir_pkg;
   // Scan chains of each level, set from the flop counts after synthesis
   localparam int BANK_SCAN_CHAINS = 6;
   localparam int TRACKER_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SLICE_SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TRACKER_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Field widths
