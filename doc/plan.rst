@@ -485,7 +485,40 @@ Chains hold at most 400 flops, and none crosses a partition edge except through 
 Floorplan
 ---------
 
-Outlines are sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. They will be recomputed from the first synthesis.
+Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The placed counts are from the placement runs 08, 09 and 10 of ``runs/runs.csv`` at 40 tracker entries, with taps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - cells planned first
+     - cells placed
+     - flops
+     - core or die (um)
+   * - ``dir_bank``
+     - 21,000
+     - 8,532 each
+     - 919
+     - 79.5 x 79.7
+   * - ``dir_tracker``
+     - 22,000
+     - 67,113
+     - 6,204
+     - 88.7 x 175.2
+   * - ``dir_slice`` (own logic)
+     - 10,000
+     - 24,594
+     - 4,704
+     - die 275.2 x 203.9
+   * - slice
+     - 116,000
+     - 125,830
+     -
+     -
+
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds three times the plan: its 40 entries with their address compares, snoop vectors and follower links take 6,204 flops and the hold and select multiplexers around them. The top's queues and input buffers take 4,704 flops. At 32 tracker entries the slice would come to about 117,000 cells, by scaling the tracker with its flop count, which is nearer the 116,000 of the requirements. That setting has not been built yet.
+
+The first sizing, kept for reference:
 
 .. list-table::
    :header-rows: 1
