@@ -485,7 +485,7 @@ Chains hold at most 400 flops, and none crosses a partition edge except through 
 Floorplan
 ---------
 
-Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The placed counts are from the placement runs 08, 09 and 10 of ``runs/runs.csv`` at 40 tracker entries, with taps left out.
+Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The placed counts are from the placement runs 08, 09 and 11 of ``runs/runs.csv`` at 40 tracker entries, with taps left out.
 
 .. list-table::
    :header-rows: 1
@@ -507,12 +507,12 @@ Outlines were first sized from the cell estimates at 0.15 um2 for an average cel
      - 88.7 x 175.2
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 24,594
+     - 24,614
      - 4,704
      - die 275.2 x 203.9
    * - slice
      - 116,000
-     - 125,830
+     - 125,850
      -
      -
 

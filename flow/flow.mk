@@ -11,7 +11,7 @@ FORCE:
 # Synthesis of level $(1)
 define flow_synth
 build/$(1)/synth.sum: FORCE
-	@scripts/stamp.sh $$@ --text "$(FLOW_DONT_USE)" $(RTL_FILES) $(wildcard flow/$(1)/config.mk flow/$(1)/$(1).sdc flow/$(1)/canonicalize.tcl)
+	@scripts/stamp.sh $$@ --text "$(FLOW_DONT_USE)" $(RTL_FILES) $(wildcard flow/$(1)/config.mk flow/$(1)/canonicalize.tcl)
 
 build/$(1)/synth/$(1).v: build/$(1)/synth.sum
 	@rm -rf build/$(1)/orfs build/$(1)/synth

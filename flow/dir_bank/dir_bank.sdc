@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Mode pins
 if {$mode eq "func"} {
-    # Mission mode keeps scan and test logic idle; BIST select stays free so that its changes are timed here.
+    # Mission mode keeps scan and test logic idle. The BIST select stays free, so that its
+    # changes are timed here.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 } elseif {$mode eq "bist"} {
     # BIST runs at speed with scan and test logic idle.

@@ -31,15 +31,38 @@ foreach inst $macros {
         -orientation [lindex $orientations $way] -exact
 }
 
-# Rows and taps, cut back by the halo around the register files. The sides that face logic
-# keep a wider band free with a placement blockage.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows cut back from the sides of the register file block that face logic, then the taps,
+# which also cut the rows by the halo around each register file
+proc cut_rows {left bottom right top} {
+    set block [ord::get_db_block]
+    lassign [lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}] left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
+        set site [$row getSite]
+        set width [$site getWidth]
+        lassign [$row getOrigin] x y
+        set end [expr {$x + [$row getSiteCount] * $width}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        set before [expr {($left - $x) / $width}]
+        if {$before > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $before $width
+        }
+        set start [expr {$x + (($right - $x + $width - 1) / $width) * $width}]
+        if {$end > $start} {
+            odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($end - $start) / $width}] $width
+        }
+    }
+}
 set stack_left [lindex $column_x 0]
 set stack_right [expr {[lindex $column_x 3] + $macro_width}]
 set stack_top [expr {$stack_y + $stack_height}]
-create_blockage -region [list $stack_right $stack_y [expr {$stack_right + $logic_halo}] $stack_top]
-create_blockage -region [list $stack_left [expr {$stack_y - $logic_halo}] [expr {$stack_right + $logic_halo}] $stack_y]
-create_blockage -region [list $stack_left $stack_top [expr {$stack_right + $logic_halo}] [expr {$stack_top + $logic_halo}]]
+cut_rows $stack_right $stack_y [expr {$stack_right + $logic_halo}] $stack_top
+cut_rows $stack_left [expr {$stack_y - $logic_halo}] [expr {$stack_right + $logic_halo}] $stack_y
+cut_rows $stack_left $stack_top [expr {$stack_right + $logic_halo}] [expr {$stack_top + $logic_halo}]
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 write_db $build/floorplan.odb

@@ -19,7 +19,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Mode pins
-set channels [get_ports {hreq_* dreq_* srsp_* cmp_* snp_* mreq_*}]
 if {$mode eq "func"} {
     # Mission mode keeps scan and test logic idle, and the tester holds the scan inputs low.
     # The BIST select stays free so that its changes are timed here.
@@ -33,6 +32,11 @@ if {$mode eq "func"} {
     # Scan shift forces the clock gates open, and scan_en stays live for capture cycles.
     set_case_analysis 1 [get_ports test_mode]
 }
+
+# Partition pins
+# Only SnpData and SnpInv exist, so the banks drive snoop opcode bits 2 and 3 from tie cells.
+# Their views have no arcs there, and the tracker pins they reach are held at 0.
+set_case_analysis 0 [get_pins {u_bank*/rs_snoop_op[2] u_bank*/rs_snoop_op[3]}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,87 @@
+Physical flow
+=============
+
+Each level is synthesized by OpenROAD-flow-scripts (Yosys) and then taken through our own OpenROAD stages: floorplan, pins, supply grid, scan swap, global placement with scan stitching, and repair with legalization. The partitions are built first. Their placed databases give the abstracts (LEF, and Liberty at SS, TT and FF) that the top is placed with. Every stage writes a database under ``build/LEVEL/`` and keeps a stamp of its inputs' content, so ``make`` runs a stage again only when a script, a setting, the RTL or an earlier stage has really changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``synth-LEVEL``
+     - ``build/LEVEL/synth/LEVEL.v`` and the cell statistics beside it
+   * - ``floorplan-LEVEL``, ``pins-LEVEL``, ``grid-LEVEL``, ``scan-LEVEL``
+     - ``build/LEVEL/floorplan.odb`` and so on
+   * - ``global-LEVEL``
+     - global placement, then the scan chains stitched by placement
+   * - ``place-LEVEL``
+     - ``build/LEVEL/place.odb``, repaired at SS and FF and legalized
+   * - ``report-LEVEL``
+     - placed timing in ``func``, ``bist`` and ``shift``
+   * - ``abstract-LEVEL``
+     - a partition's LEF and Liberty for the top
+   * - ``check-floorplan-LEVEL``
+     - the floorplan and scan checks below
+   * - ``image-LEVEL``
+     - ``runs/LEVEL.png``
+
+Synthesis
+---------
+
+We use the SS corner for mapping and the LVT, RVT and SLVT libraries, in that order, so flops and clock buffers come from LVT. The adder map is left empty and ABC runs once, from the flow's own script (``SYNTH_ARGS = -noabc``), which maps for delay. DFFHQx4 is barred on make's command line, because the platform's configuration would overwrite it and it has no scan twin. The partitions keep their larger modules as hierarchy, and the top is synthesized flat with the partitions as black boxes.
+
+Constraints
+-----------
+
+There is one SDC for each level, ``flow/LEVEL/LEVEL.sdc``, in ps and fF. It reads the mode from ``SIGNOFF_MODE``. The modes ``func``, ``bist`` and ``shift`` are the sign-off modes. The flow itself places and repairs in a fourth mode, ``flow``, which leaves every mode pin free at the functional clock. That way one repair covers functional, BIST and scan paths, and the scan enable is given the whole period because it only switches at shift speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - held by case analysis
+   * - ``func``
+     - 1176 ps
+     - ``test_mode``, ``scan_en`` (and at the top ``scan_in``) at 0
+   * - ``bist``
+     - 1176 ps
+     - as ``func``, and the BIST select flop set
+   * - ``shift``
+     - 10000 ps
+     - ``test_mode`` at 1
+
+The BIST select flops map to cells with only an inverted output, so ``bist`` holds their QN at 0. At the top, ``scan_out`` has a false path in ``func`` and ``bist`` because the tester samples it only in shift.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The split will be set again from flat timing.
+
+Floorplan
+---------
+
+A partition's core is sized from its synthesized cell and macro area at 54% utilization. The bank is square, and the tracker is twice as tall as it is wide so that it faces both banks on each side.
+
+In the bank the eight register files stand in four columns of two at the west edge, way ``w`` in column ``w``, host sub-table below and device sub-table above. The columns are MY, R0, MY, R0 from the west, so each pair's pin edges face one 4 um channel. The halo is 1 um on the channel sides, leaving 2 um of rows in each channel for buffers, and 2 um on the sides that face logic. All bank pins are on the east edge on M4 and M6, with the flits to the egress lowest, then results, victims and lookups, then clock, configuration, BIST and test pins.
+
+The tracker's two payload register files sit at its south end as a mirrored pair around one channel. Its results, victims and lookups face each bank at the heights of the bank's own pins, banks 0 and 2 on the west edge and banks 1 and 3 on the east. Requests, responses, clock and bank credits use the south edge on M5.
+
+The top places the tracker in the middle on the strip, banks 0 and 2 west of it in R0 and banks 1 and 3 east of it in MY. Partition origins are on an 8.64 um grid, where the rows and the M4 and M6 tracks meet, so every partition pin lands on a top track. The channels beside the tracker are 11.5 um before rounding and at most 12 um. The strip is sized so that the top's own cells fill the strip, the channels and the region above the tracker to about 54%.
+
+Supply grid
+-----------
+
+Partitions have M1 and M2 rails and M5 and M6 straps (0.12 um at 5.4 um, and 0.288 um at 5.4 um), with their supply pins on M6. Each register file has a grid of its own, M5 straps at 2.16 um joined to its M4 rails. The top repeats the rails and straps in its own area, adds M7 straps (0.544 um at 10.8 um) that join the partitions' M6 pins, and an M8 and M9 mesh (1.6 um at 25 um) with the supply pins on M9. The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um, which the kit's spacing rules need. No feed points are set in the flow.
+
+Scan
+----
+
+After the floorplan every DFFHQN is rebuilt as the SDFH of the same drive and flavor with SE on ``scan_en``. After global placement the flops are ordered along a serpentine of 10 um bands and cut into as many chains as the level has free ``scan_in`` ports, and the last flop of each chain takes over its ``scan_out`` port from the RTL's tie. SDFH has only QN, so every link inverts. At the top the ports that already lead to a partition are left alone, so no chain crosses a partition edge except through the top's pins.
+
+Checks
+------
+
+The place stage stops on an unconstrained endpoint or unclocked register (``check_setup``), a macro outside the core, off the grid, overlapping or in an orientation other than R0 or MY, and an unconnected supply pin or grid shape. ``scripts/run_stage.sh`` fails any stage whose constraints name an object that does not exist.
+
+``scripts/check_floorplan.tcl`` holds a placed level and its settings to the floorplan and scan targets: 54% starting utilization in the partitions, the halos and pin channels, the pin edges, layers and bit order, the top's channel order, macro orientation, the routing layers (M6 in the partitions, M7 at the top), channels between partitions of at most 12 um, and chains of at most 400 flops from each ``scan_in`` to its own ``scan_out`` with no crossing into a partition. ``make check-floorplan-faults`` plants one fault of each kind in the placed bank (``tests/cases/floorplan_faults.tcl``) and passes only if the checker reports every one.

@@ -1,0 +1,12 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),commit/notes
+01,dir_bank,global,,,,,,,"record 01: stitch and repair in one session, EST-0104 then a crash in repair_design; stage split in two"
+02,dir_bank,place,+11.2,0,+0.1,0.099,not routed,3379,"first placement of the real bank RTL, flow mode"
+03,dir_tracker,place,-29.7,-560,,0.099,not routed,,"record 02: scan_en held to the partition budget in the flow mode, repair started at 5475 SE pins"
+04,dir_tracker,place,-4.2,-39.6,-3.6,0.099,not routed,8759,"record 02: scan_en over the whole period in the flow mode"
+05,dir_slice,place,-3250,,,0.099,not routed,,"record 03: test pins at 4 ns in the flow mode, then check_setup stopped on test_mode"
+06,dir_slice,place,,,,0.099,not routed,,"record 03: check_setup stopped on 8 unconstrained tracker pins fed by tie cells in the banks"
+07,dir_bank,place,,,,,not routed,,"record 04: logic-side halo by blockages, DPL-0033 with 307 taps and endcaps inside them"
+08,dir_bank,place,+15.7,0,+0.1,0.099,not routed,3402,"record 05: final of this pass; func and bist WNS, shift +2249"
+09,dir_tracker,place,-16.0,-1837,-4.2,0.099,not routed,8782,"record 05: final of this pass; func and bist WNS, shift +2236; victim input paths"
+10,dir_slice,place,+133.4,0,+12.8,0.099,not routed,44467,"record 06: final of this pass on the partition abstracts; shift +5102; 10 top chains of 471 flops"
+11,dir_slice,place,+32.4,0,+12.9,0.099,not routed,44471,"top placed again with twelve chains of at most 392 flops; shift +5106; every floorplan and scan check passes"

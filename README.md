@@ -12,19 +12,19 @@ The design is **not signed off**. Only the groups below have been run. Routing, 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS at SS in `func` and `bist`: `dir_bank` +15.7 ps, `dir_tracker` -16.0 ps, `dir_slice` +133.4 ps (ideal clocks, placement parasitics, partition paths not in the top's figure) | runs 08, 09, 10 in `runs/runs.csv` |
-| hold at FF | closes | placed: `dir_bank` +0.1 ps, `dir_tracker` -4.2 ps, `dir_slice` +12.8 ps | runs 08, 09, 10 |
+| clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS at SS in `func` and `bist`: `dir_bank` +15.7 ps, `dir_tracker` -16.0 ps, `dir_slice` +32.4 ps (ideal clocks, placement parasitics, partition paths not in the top's figure) | runs 08, 09 and 11 in `runs/runs.csv` |
+| hold at FF | closes | placed: `dir_bank` +0.1 ps, `dir_tracker` -4.2 ps, `dir_slice` +12.9 ps | runs 08, 09, 11 |
 | throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | `signoff --only lock,design,bench,coverage,mutants`, commit f719e35 |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same run |
 | BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one | same run |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage passes; mutants pass | same run (`build/signoff/mut_final`) |
-| SLVT share | at most 32% of cells | `dir_bank` 20.5%, `dir_tracker` 18.4%, `dir_slice` 8.7% (placed) | runs 08, 09, 10 |
+| SLVT share | at most 32% of cells | `dir_bank` 20.5%, `dir_tracker` 18.4%, `dir_slice` 8.7% (placed) | runs 08, 09, 11 |
 | starting utilization | 54% in both partitions | `dir_bank` 54.07%, `dir_tracker` 54.0% | runs 08, 09 |
-| channels between partitions | at most 12 um | 11.66 um beside the tracker | run 10 |
-| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` 388; the placed top had ten chains of 471, and the RTL now has twelve (not placed again yet) | runs 08, 09, 10 |
+| channels between partitions | at most 12 um | 11.66 um beside the tracker | runs 10, 11 |
+| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` 388, top 392 in twelve chains; `make scan-shift` shifts every chain of every level | runs 08, 09 and 11 |
 | static IR drop | 3% in all, 0.5% a partition and 2.5% the top | not run | |
 | flat timing in all three modes with extracted parasitics | closes | not run (nothing is routed yet) | |
-| cells | about 116,000 placed | 125,800 placed, taps left out: `dir_bank` 8,532 each, `dir_tracker` 67,113, top 24,594 | runs 08, 09, 10 |
+| cells | about 116,000 placed | 125,850 placed, taps left out: `dir_bank` 8,532 each, `dir_tracker` 67,113, top 24,614 | runs 08, 09, 11 |
 
 ## Status
 
@@ -34,11 +34,10 @@ Open items:
 
 * Nothing has been routed, so no sign-off run beyond `lock`, `design`, `bench`, `coverage`, `mutants` and the early runs has been made, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) are not built yet.
 * The tracker is three times its planned 22,000 cells at 40 entries. From its flop counts (5,393 at 32 entries, 6,204 at 40) 32 entries would bring the slice to about 117,000 placed cells, nearer the planned 116,000 (an estimate that scales the tracker by its flops). `TRACKER_ENTRIES` is still 40 and has not been set from the cell counts.
-* The top must be placed again with its twelve chains.
 * The tracker misses placed timing by 16 ps on the victim inputs from the banks, within the 59 ps allowed at this stage.
 * The bank drives `rs_snoop_op[3:2]` from tie cells, so the top's SDC holds those tracker pins by case analysis.
 
-The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the placed netlist), `make check-floorplan` and `make model`. The scan shift check passes on `dir_bank` and `dir_tracker` and fails on `dir_slice` until the top is placed with its twelve chains.
+The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the placed netlist), `make check-floorplan` and `make model`. All of them pass on the current databases.
 
 ## Tools
 
