@@ -8,5 +8,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 07,dir_bank,place,,,,,not routed,,"record 04: logic-side halo by blockages, DPL-0033 with 307 taps and endcaps inside them"
 08,dir_bank,place,+15.7,0,+0.1,0.099,not routed,3402,"record 05: final of this pass; func and bist WNS, shift +2249"
 09,dir_tracker,place,-16.0,-1837,-4.2,0.099,not routed,8782,"record 05: final of this pass; func and bist WNS, shift +2236; victim input paths"
-10,dir_slice,place,+133.4,0,+12.8,0.099,not routed,44467,"record 06: final of this pass on the partition abstracts; shift +5102; 10 top chains of 471 flops"
-11,dir_slice,place,+32.4,0,+12.9,0.099,not routed,44471,"top placed again with twelve chains of at most 392 flops; shift +5106; every floorplan and scan check passes"
+10,dir_slice,place,+133.4,0,+12.8,0.099,not routed,44467,"record 06: on the partition abstracts; shift +5102; 10 top chains of 471 flops fail the check"
+11,dir_slice,place,+32.4,0,+12.9,0.099,not routed,44471,"record 06: top placed again with twelve chains of at most 392 flops; shift +5106; every floorplan and scan check passes; worst path rst_n to the ingress"
