@@ -58,6 +58,7 @@ foreach macro $macros {
 if {$level ne "dir_slice"} {
     verdict [expr {$macro_halo > 0 && $macro_halo <= $pin_channel / 2}] halo \
         "$macro_halo um around each macro, at most half the $pin_channel um pin channel"
+    verdict [expr {abs($pin_channel - 4.0) < 0.01}] pin_channel "$pin_channel um in the settings, target 4"
     set halo [ord::microns_to_dbu $macro_halo]
     set intruders {}
     foreach inst [$block getInsts] {
@@ -75,6 +76,7 @@ if {$level ne "dir_slice"} {
 
     # Where the macros stand as one block, the sides that face logic keep a wider band
     if {[info exists logic_halo]} {
+        verdict [expr {$logic_halo >= 2.0}] halo/logic "$logic_halo um on the sides that face logic, target 2"
         set band [ord::microns_to_dbu $logic_halo]
         set stack_box [[lindex $macros 0] getBBox]
         set left [$stack_box xMin]
