@@ -1,7 +1,7 @@
 Physical flow
 =============
 
-Each level is synthesized by OpenROAD-flow-scripts (Yosys) and then taken through our own OpenROAD stages: floorplan, pins, supply grid, scan swap, global placement with scan stitching, and repair with legalization. The partitions are built first. Their placed databases give the abstracts (LEF, and Liberty at SS, TT and FF) that the top is placed with. Every stage writes a database under ``build/LEVEL/`` and keeps a stamp of its inputs' content, so ``make`` runs a stage again only when a script, a setting, the RTL or an earlier stage has really changed.
+Each level is synthesized by OpenROAD-flow-scripts (Yosys) and then taken through our own OpenROAD stages: floorplan, pins, supply grid, scan swap, global placement with scan stitching, repair with legalization, clock tree, global routing with repair, detailed routing with fill, and the GDS. The partitions are built first. Their routed databases give the abstracts (LEF, and Liberty at SS, TT and FF) that the top is built with. Every stage writes a database under ``build/LEVEL/`` and keeps a stamp of its inputs' content, so ``make`` runs a stage again only when a script, a setting, the RTL or an earlier stage has really changed.
 
 .. list-table::
    :header-rows: 1
@@ -18,8 +18,16 @@ Each level is synthesized by OpenROAD-flow-scripts (Yosys) and then taken throug
      - ``build/LEVEL/place.odb``, repaired at SS and FF and legalized
    * - ``report-LEVEL``
      - placed timing in ``func``, ``bist`` and ``shift``
+   * - ``cts-LEVEL``
+     - ``build/LEVEL/cts.odb``, the clock tree with setup and hold repaired
+   * - ``groute-LEVEL``
+     - ``build/LEVEL/groute.odb``, global routing with repair on its parasitics
+   * - ``route-LEVEL``
+     - ``build/LEVEL/route.odb`` and ``route.def``, detailed routing and fill
+   * - ``gds-LEVEL``
+     - ``build/LEVEL/final.gds``
    * - ``abstract-LEVEL``
-     - a partition's LEF and Liberty for the top
+     - a partition's LEF and Liberty for the top, from its routed database
    * - ``check-floorplan-LEVEL``
      - the floorplan and scan checks below
    * - ``image-LEVEL``
@@ -56,7 +64,7 @@ The BIST select flops map to cells with only an inverted output, so ``bist`` hol
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The split will be set again from flat timing.
+A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The earliest input is budgeted at 30 ps after the mean arrival, since every partition input comes from a flop in a peer or in the top and arrives at least a clock-to-output later. Without it, each input that reaches a register file pin in the same cycle would need about 60 ps of hold buffers, which the setup side of the same path cannot spare. The flat timing script holds the top to both bounds. The split will be set again from flat timing.
 
 Floorplan
 ---------
@@ -78,6 +86,23 @@ Scan
 ----
 
 After the floorplan every DFFHQN is rebuilt as the SDFH of the same drive and flavor with SE on ``scan_en``. After global placement the flops are ordered along a serpentine of 10 um bands and cut into as many chains as the level has free ``scan_in`` ports, and the last flop of each chain takes over its ``scan_out`` port from the RTL's tie. SDFH has only QN, so every link inverts. At the top the ports that already lead to a partition are left alone, so no chain crosses a partition edge except through the top's pins.
+
+Clock tree
+----------
+
+The tree is built from LVT buffers (BUFx4 to BUFx12) with the clock wires estimated at M5's resistance, since the platform's default clock wire is three times as resistive. The tree builder would give the register files a tree of their own, clocked well apart from the registers, so their clock pins are taken off the clock net while the tree is built. Each register file then gets a BUFx6f beside its clock pins, driven from the net two levels above the nearest leaf buffer. Its own buffer and its longer wire stand in for the leaf level, so it is clocked about when the registers are. The balancing dummy loads are left out because the tree builder cannot find their cell in the database (CTS-0118). After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the propagated mean arrival, and setup and then hold are repaired at SS and FF with a hold margin of 15 ps.
+
+Routing
+-------
+
+Global routing uses M2 to M6 in the partitions and M2 to M7 at the top, with a quarter of each layer kept free for the detailed router. The clock nets lose the tree builder's double-spacing rule first, because incremental routing during repair failed on them with a usage underflow (GRT-0229). Slew and capacitance, then setup and hold, are repaired on the global routes, with the routes updated incrementally. Detailed routing then runs until no violation is left, and every gap in the rows is filled with decap and filler cells of the neighbors' threshold flavor. ASAP7 states no antenna rules, so none are repaired.
+
+The GDS is the routed DEF streamed by KLayout with the cells' layouts, and at the top with the partitions' GDS merged in. The register files have no layout in the kit, so their cells stay empty.
+
+Abstracts
+---------
+
+A partition's LEF and its Liberty at SS, TT and FF are written from its routed database with extracted parasitics and the clock propagated, one corner a session. With both corners loaded the fast view would take the slow clock-to-output and hide hold misses at the top. The model is written without a driving cell on the clock, which would add its delay to every arc.
 
 Checks
 ------

@@ -421,7 +421,7 @@ An agent is 4 bits, {side, cluster}, side 0 for the host and 1 for the device. A
 
 A line is device-homed when ``DEV_BASE <= line[39:8] <= DEV_LIMIT`` and host-homed otherwise. The line maps to bank ``line[1:0] ^ line[10:9]``, set ``line[8:2]`` and tag ``line[39:9]``.
 
-A snoop carries a tracker tag, which its response must return. Tags 0 to ``TRACKER_ENTRIES`` - 1 (0 to 39) name tracker entries, and tag 64 + 4b + k names evict slot k of bank b. No other tag is used.
+A snoop carries a tracker tag, which its response must return. Tags 0 to ``TRACKER_ENTRIES`` - 1 (0 to 31) name tracker entries, and tag 64 + 4b + k names evict slot k of bank b. No other tag is used.
 
 Coherent requests
 -----------------

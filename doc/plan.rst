@@ -253,7 +253,7 @@ Cell counts are estimates. They will be corrected from the first synthesis.
      -
    * - tracker
      - transaction table
-     - ``TRACKER_ENTRIES`` entries (40 planned, 32 to 48 allowed) with address, transient state, pending-response count and requester
+     - ``TRACKER_ENTRIES`` entries (32, from 32 to 48 allowed, set from the cell counts) with address, transient state, pending-response count and requester
      - 22,000 for the tracker
    * - tracker
      - address match
@@ -401,8 +401,8 @@ Every credit loop must be covered by the buffer behind it. The table gives each 
      - one flit a cycle for a round trip of up to 8 cycles
    * - tracker entry (dispatch, tracker, result back at dispatch)
      - about 9 without snoops
-     - 40 (``TRACKER_ENTRIES``)
-     - two requests a cycle while the mean lifetime of an entry stays under 20 cycles
+     - 32 (``TRACKER_ENTRIES``)
+     - two requests a cycle while the mean lifetime of an entry stays under 16 cycles
    * - bank egress queue (lookup sent to the credit back at the tracker)
      - 7
      - 8 (``BANK_QUEUE_DEPTH``)

@@ -73,6 +73,21 @@ $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),global,sc
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),place,global,build/$(level)/global.odb,flow/$(level)/$(level).sdc flow/stages/place_checks.tcl)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_report,$(level))))
 
+# Clock tree, global route with repair, detailed route and fill, then the GDS
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),cts,place,build/$(level)/place.odb,flow/$(level)/$(level).sdc)))
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),groute,cts,build/$(level)/cts.odb,flow/$(level)/$(level).sdc)))
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),route,groute,build/$(level)/groute.odb,flow/$(level)/$(level).sdc)))
+
+define flow_gds
+build/$(1)/final.gds: build/$(1)/route.odb scripts/gds.sh $(2)
+	@scripts/gds.sh $(1) build/$(1)/route.def $$@ $(2)
+
+.PHONY: gds-$(1)
+gds-$(1): build/$(1)/final.gds
+endef
+$(eval $(call flow_gds,dir_bank,))
+$(eval $(call flow_gds,dir_tracker,))
+
 # Floorplan and scan targets on the placed levels
 define flow_check
 .PHONY: check-floorplan-$(1)
@@ -97,12 +112,12 @@ check-floorplan-faults: build/dir_bank/place.odb
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-dir_bank check-floorplan-faults
 
-# Abstracts of the placed partitions for the top
+# Abstracts of the routed partitions for the top
 define flow_abstract
-build/$(1)/abstract.sum: build/$(1)/place.sum FORCE
-	@scripts/stamp.sh $$@ build/$(1)/place.sum flow/stages/abstract.tcl $(STAGE_COMMON)
+build/$(1)/abstract.sum: build/$(1)/route.sum FORCE
+	@scripts/stamp.sh $$@ build/$(1)/route.sum flow/stages/abstract.tcl $(STAGE_COMMON)
 
-build/$(1)/abstract/$(1).lef: build/$(1)/abstract.sum | build/$(1)/place.odb
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract.sum | build/$(1)/route.odb
 	@CORNER=fast THREADS=$(THREADS) scripts/run_stage.sh $(1) abstract_fast flow/stages/abstract.tcl
 	@CORNER=typical THREADS=$(THREADS) scripts/run_stage.sh $(1) abstract_typical flow/stages/abstract.tcl
 	@CORNER=slow THREADS=$(THREADS) scripts/run_stage.sh $(1) abstract_slow flow/stages/abstract.tcl
@@ -135,3 +150,7 @@ $(eval $(call flow_stage,dir_slice,scan,grid,build/dir_slice/grid.odb,))
 $(eval $(call flow_stage,dir_slice,global,scan,build/dir_slice/scan.odb,flow/dir_slice/dir_slice.sdc flow/stages/stitch.tcl))
 $(eval $(call flow_stage,dir_slice,place,global,build/dir_slice/global.odb,flow/dir_slice/dir_slice.sdc flow/stages/place_checks.tcl))
 $(eval $(call flow_report,dir_slice))
+$(eval $(call flow_stage,dir_slice,cts,place,build/dir_slice/place.odb,flow/dir_slice/dir_slice.sdc))
+$(eval $(call flow_stage,dir_slice,groute,cts,build/dir_slice/cts.odb,flow/dir_slice/dir_slice.sdc))
+$(eval $(call flow_stage,dir_slice,route,groute,build/dir_slice/groute.odb,flow/dir_slice/dir_slice.sdc))
+$(eval $(call flow_gds,dir_slice,build/dir_bank/final.gds build/dir_tracker/final.gds))

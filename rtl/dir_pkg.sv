@@ -2,7 +2,7 @@
 package dir_pkg;
 
   // Sizes
-  localparam int TRACKER_ENTRIES = 40;
+  localparam int TRACKER_ENTRIES = 32;
   localparam int BANKS = 4;
   localparam int WAYS = 4;
   localparam int SETS = 128;

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dir_slice/synth/dir_slice.v"
+odb = "build/dir_slice/route.odb"
+gds = "build/dir_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -32,9 +34,15 @@ sdc = ["flow/dir_slice/dir_slice.sdc"]
 
 [[macro]]
 name = "dir_bank"
+lef = "build/dir_bank/abstract/dir_bank.lef"
+gds = "build/dir_bank/final.gds"
+lib = { slow = "build/dir_bank/abstract/dir_bank_slow.lib", typical = "build/dir_bank/abstract/dir_bank_typical.lib", fast = "build/dir_bank/abstract/dir_bank_fast.lib" }
 
 [[macro]]
 name = "dir_tracker"
+lef = "build/dir_tracker/abstract/dir_tracker.lef"
+gds = "build/dir_tracker/final.gds"
+lib = { slow = "build/dir_tracker/abstract/dir_tracker_slow.lib", typical = "build/dir_tracker/abstract/dir_tracker_typical.lib", fast = "build/dir_tracker/abstract/dir_tracker_fast.lib" }
 
 # Clock and reset pins
 [[timing.port]]

@@ -3,10 +3,59 @@ design = "designs/dir_tracker.json"
 
 [files]
 synth = "build/dir_tracker/synth/dir_tracker.v"
+odb = "build/dir_tracker/route.odb"
+gds = "build/dir_tracker/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Outputs that the tracker's formats hold at zero
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no tracker register has a field in bits 31 to 16, which read as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["cmp_flit[2]", "mreq_flit[2]", "snp_flit[2]", "snp_flit[3]"]
+reason = "the tracker sends only CmpS, CmpE and CmpM, MemRd and MemWr, and SnpData and SnpInv, whose opcodes leave these bits clear"
+
+[[allow]]
+what = "constant_output"
+names = ["snp_flit[53]", "mreq_ttag[5]"]
+reason = "tags 0 to 31 name the 32 entries and 64 to 79 the evict slots, so tag bit 5 is always clear"
+
+[[allow]]
+what = "constant_output"
+names = ["mreq_flit[59]", "mreq_flit[60]", "mreq_flit[61]", "mreq_flit[62]", "mreq_flit[63]", "snp_flit[69]", "snp_flit[70]", "snp_flit[71]"]
+reason = "these bits of a memory request and of a snoop are reserved as zero"
+
+# Inputs that the tracker does not use
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[0]", "cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "tracker registers are read only"
+
+[[allow]]
+what = "unread_input"
+names = ["req_attr[0]", "req_attr[1]", "req_attr[2]", "req_attr[3]", "req_attr[4]", "req_attr[5]", "req_attr[6]", "req_attr[7]", "req_attr[8]", "req_attr[9]", "req_attr[10]", "req_attr[11]", "req_attr[12]", "req_attr[13]", "req_attr[14]", "req_attr[15]", "req_attr[16]", "req_attr[17]", "req_attr[18]", "req_attr[19]", "req_attr[20]", "req_attr[21]", "req_attr[22]", "req_attr[23]", "req_attr[24]", "req_attr[25]", "req_attr[26]", "req_attr[27]", "req_attr[28]", "req_attr[29]", "req_attr[30]", "req_attr[31]", "req_attr[32]", "req_attr[33]", "req_attr[34]", "req_attr[35]", "req_attr[36]", "req_attr[37]", "req_attr[38]", "req_attr[39]", "req_attr[40]", "req_attr[41]", "req_attr[42]", "req_attr[43]", "req_attr[44]", "req_attr[45]", "req_attr[46]", "req_attr[47]"]
+reason = "the request attributes carry the S flag of a GetM, which the directory does not trust, since it uses the sharer vector"
+
+[[allow]]
+what = "unread_input"
+names = ["rs_grant[0]", "rs_grant[1]", "rs_grant[2]", "rs_grant[3]", "rs_grant[4]", "rs_grant[5]", "rs_grant[6]", "rs_grant[7]", "rs_bias[0]", "rs_bias[1]", "rs_bias[2]", "rs_bias[3]", "rs_state[0]", "rs_state[1]", "rs_state[2]", "rs_state[3]", "rs_state[4]", "rs_state[5]", "rs_state[6]", "rs_state[7]", "vic_state[0]", "vic_state[2]", "vic_state[4]", "vic_state[6]"]
+reason = "the bank writes the granted state, bias and stable state itself, and an evict slot needs only to know whether the victim had an exclusive owner"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tracker has no clock gate, so test mode changes nothing in it"
+
+# The top's bench builds the whole slice, the banks' register files too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -30,7 +79,7 @@ sdc = ["flow/dir_tracker/dir_tracker.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.8232]
+input_ns = [0.030, 0.8232]
 output_ns = [0.0, 0.882]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -38,7 +87,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [0.030, 7.0]
 output_ns = [0.0, 7.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

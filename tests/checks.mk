@@ -25,3 +25,36 @@ scan-shift-bad:
 	        || { echo "scan-shift missed the swap on chain $$chain"; exit 1; }; \
 	done
 	@echo "scan-shift rejects the bad input"
+
+# IR drops of the levels added up, from each level's sign-off run
+.PHONY: ir-sum ir-sum-bad
+ir-sum:
+	@python3 scripts/ir_sum.py build/signoff
+
+# Reports whose top and bank drops add up to 3.1%
+ir-sum-bad:
+	@mkdir -p build/checks
+	@if python3 scripts/ir_sum.py tests/cases/ir_sum_bad > build/checks/ir_sum_bad.log 2>&1; then \
+	    echo "ir-sum passed the bad input"; exit 1; fi
+	@grep -q "^IR FAIL" build/checks/ir_sum_bad.log || { echo "ir-sum failed on the bad input for another reason"; exit 1; }
+	@echo "ir-sum rejects the bad input"
+
+# Flat timing across the levels in every mode at SS and FF, from each level's sign-off run
+FLAT_MODES := func bist shift
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p build/flat
+	@status=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	        > build/flat/$$mode-$$corner.log 2>&1 || status=1; \
+	    grep -E '^FLAT|^flat' build/flat/$$mode-$$corner.log || { echo "flat $$mode $$corner did not finish"; status=1; }; \
+	done; done; exit $$status
+
+# The top's SDC with the clock cut to 900 ps must fail setup
+flat-timing-bad:
+	@mkdir -p build/flat
+	@sed 's/set period 1176/set period 900/' flow/dir_slice/dir_slice.sdc > build/flat/bad.sdc
+	@if MODE=func CORNER=slow SDC=build/flat/bad.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > build/flat/bad.log 2>&1; then echo "flat timing passed the bad input"; exit 1; fi
+	@grep -q "^FLAT FAIL" build/flat/bad.log || { echo "flat timing failed on the bad input for another reason"; exit 1; }
+	@echo "flat timing rejects the bad input"

@@ -52,7 +52,9 @@ foreach port [all_inputs -no_clocks] {
 }
 set outputs [all_outputs]
 set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# The earliest input comes from a flop in a peer or the top, so it arrives at least a
+# clock-to-output after the mean clock arrival. Flat timing holds the top to that.
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 if {$mode eq "flow"} {

@@ -31,3 +31,8 @@ set grid_m9 {1.6 0.8 25.0 2.0}
 
 # Placement
 set place_density 0.65
+
+# Clock tree: each partition's clock buffer, and its delay in ps with its wire at SS, for the
+# choice of the branch that feeds it
+set partition_clock_buffer BUFx12_ASAP7_75t_L
+set partition_buffer_delay 30

@@ -28,3 +28,6 @@ set place_density 0.65
 
 # The top stacks bank 2 on bank 0 at this grid, which the bank-facing pins follow
 set stack_grid 8.64
+
+# The victim and lookup inputs fan out across the table, so their buffers stay at the pins.
+set anchor_input_buffers 1

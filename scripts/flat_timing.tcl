@@ -1,0 +1,113 @@
+# Flat timing of the slice: the top's final netlist linked with each partition's, every copy
+# with its own extracted parasitics, in one mode at one corner. Reports setup and hold, and
+# checks each partition's port budgets against the arrivals that the flat design gives.
+#   MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# SIGNOFF_DIR (default build/signoff) holds the three levels' sign-off runs. SDC names another
+# top SDC, for the test with a bad input.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set runs [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/dir_slice/dir_slice.sdc"}]
+set out build/flat/$mode/$corner
+file mkdir $out
+set kit_corner [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+foreach level {dir_bank dir_tracker dir_slice} {
+    foreach file [list $runs/$level/layout/final.v $runs/$level/parasitics/$kit_corner.spef] {
+        if {![file exists $file]} {
+            error "$file is missing: run the sign-off of $level first"
+        }
+    }
+}
+
+# Cells at this corner, and the register files' typical views
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_${date}.lib*]
+    }
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# Netlists and parasitics, each partition copy by its own path
+foreach level {dir_bank dir_tracker dir_slice} {
+    read_verilog $runs/$level/layout/final.v
+}
+link_design dir_slice
+read_spef $runs/dir_slice/parasitics/$kit_corner.spef
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    read_spef -path $bank $runs/dir_bank/parasitics/$kit_corner.spef
+}
+read_spef -path u_tracker $runs/dir_tracker/parasitics/$kit_corner.spef
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
+
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold.rpt
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+
+# Each partition's budgets, against the mean clock arrival at its own registers: an input
+# arrives within 70% of the period and no earlier than 30 ps, and an output leaves within 25%.
+set budgets [dict create input_max [expr {0.70 * $period}] input_min 30.0 output_max [expr {0.25 * $period}]]
+set latencies [dict get [::clock_arrival::latencies] clk]
+set failures 0
+set table [open $out/budgets.rpt w]
+puts $table [format "%-10s %10s %12s %12s %12s" partition mean_ps input_max input_min output_max]
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
+    set times {}
+    dict for {pin corners} $latencies {
+        if {[string match $partition/* [get_full_name $pin]]} {
+            lappend times [lindex [dict values $corners] 0]
+        }
+    }
+    if {![llength $times]} {
+        error "no register of $partition has a clock arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set worst [dict create input_max inf input_min inf output_max inf]
+    foreach pin [get_pins $partition/*] {
+        set port [get_property $pin lib_pin_name]
+        if {$port in {clk}} continue
+        set net [get_nets -quiet $partition/$port]
+        if {$net eq ""} continue
+        set direction [get_property $pin direction]
+        foreach leaf [get_pins -quiet -of_objects $net -leaf] {
+            set leaf_direction [get_property $leaf direction]
+            if {$direction eq "input" && $leaf_direction eq "input"} {
+                set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
+                set early [expr {[get_property $leaf arrival_min_rise] - $mean}]
+                dict set worst input_max [expr {min([dict get $worst input_max], [dict get $budgets input_max] - $late)}]
+                dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budgets input_min])}]
+            } elseif {$direction eq "output" && $leaf_direction eq "output"} {
+                set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
+                dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budgets output_max] - $late)}]
+            }
+        }
+    }
+    puts $table [format "%-10s %10.1f %12.1f %12.1f %12.1f" $partition $mean \
+        [dict get $worst input_max] [dict get $worst input_min] [dict get $worst output_max]]
+    dict for {name margin} $worst {
+        if {$margin < 0} {
+            incr failures
+        }
+    }
+}
+close $table
+
+set summary [open $out/summary.rpt w]
+puts $summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d budget misses" $mode $corner $setup $hold $failures]
+close $summary
+puts [exec cat $out/summary.rpt]
+puts [exec cat $out/budgets.rpt]
+if {$setup < 0 || $hold < 0 || $failures} {
+    puts "FLAT FAIL $mode $corner"
+    exit 1
+}
+puts "FLAT PASS $mode $corner"
