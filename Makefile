@@ -29,3 +29,19 @@ early: place-dir_bank synth-dir_tracker synth-dir_slice
 
 # What CI runs on every landing
 ci: signoff-function early check-floorplan
+
+# Every level from the RTL to GDS and the hand-off views, the sign-off of each level, then the
+# project's own checks. A failing sign-off run does not stop the rest, and the target fails at
+# the end if any part failed.
+signoff: views
+	@status=0; \
+	for level in dir_bank dir_tracker dir_slice; do \
+	    signoff run signoff/$$level.toml -j $(THREADS) > build/signoff_$$level.log 2>&1; \
+	    tail -n 1 build/signoff_$$level.log; \
+	    grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	done; \
+	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad \
+	        check-floorplan-dir_bank check-floorplan-dir_tracker check-floorplan-dir_slice check-floorplan-faults; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -64,7 +64,9 @@ The BIST select flops map to cells with only an inverted output, so ``bist`` hol
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The earliest input is budgeted at 30 ps after the mean arrival, since every partition input comes from a flop in a peer or in the top and arrives at least a clock-to-output later. Without it, each input that reaches a register file pin in the same cycle would need about 60 ps of hold buffers, which the setup side of the same path cannot spare. The flat timing script holds the top to both bounds. The split will be set again from flat timing.
+A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The tracker's victim inputs fan out to all sixteen evict slots, and at 70% they missed by 27 ps after global routing. Every tracker output comes from a flop, so the tracker's budget moves 5% of the period from its outputs to its inputs (65% outside an input, 412 ps inside, and 80% outside an output, 235 ps inside). A bank-to-tracker path then has 294 + 412 ps inside the blocks, and the 12 um channel between them needs far less than the remaining 435 ps.
+
+The earliest input is budgeted at 30 ps after the mean arrival, since every partition input comes from a flop in a peer or in the top and arrives at least a clock-to-output later. Without it, each input that reaches a register file pin in the same cycle would need about 60 ps of hold buffers, which the setup side of the same path cannot spare. The flat timing script holds the top to both bounds. The split will be set again from flat timing.
 
 Floorplan
 ---------

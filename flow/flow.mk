@@ -154,3 +154,19 @@ $(eval $(call flow_stage,dir_slice,cts,place,build/dir_slice/place.odb,flow/dir_
 $(eval $(call flow_stage,dir_slice,groute,cts,build/dir_slice/cts.odb,flow/dir_slice/dir_slice.sdc))
 $(eval $(call flow_stage,dir_slice,route,groute,build/dir_slice/groute.odb,flow/dir_slice/dir_slice.sdc))
 $(eval $(call flow_gds,dir_slice,build/dir_bank/final.gds build/dir_tracker/final.gds))
+
+# Hand-off views of each routed level: GDS, netlist, SPEF and the SDC of each mode, with the
+# partitions' LEF and Liberty
+define flow_views
+build/$(1)/views/$(1).v: build/$(1)/route.odb flow/stages/views.tcl flow/$(1)/$(1).sdc
+	@for view in netlist func bist shift; do \
+	    VIEW=$$$$view THREADS=$(THREADS) scripts/run_stage.sh $(1) views_$$$$view flow/stages/views.tcl || exit 1; \
+	done
+
+.PHONY: views-$(1)
+views-$(1): build/$(1)/views/$(1).v build/$(1)/final.gds
+endef
+$(foreach level,dir_bank dir_tracker dir_slice,$(eval $(call flow_views,$(level))))
+
+.PHONY: views
+views: views-dir_bank views-dir_tracker views-dir_slice abstract-dir_bank abstract-dir_tracker

@@ -53,11 +53,17 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 
-# Each partition's budgets, against the mean clock arrival at its own registers: an input
-# arrives within 70% of the period and no earlier than 30 ps, and an output leaves within 25%.
-set budgets [dict create input_max [expr {0.70 * $period}] input_min 30.0 output_max [expr {0.25 * $period}]]
+# Each partition's budgets, against the mean clock arrival at its own registers: the latest
+# input (70% of the period in a bank, 65% in the tracker), the earliest input (30 ps) and the
+# latest output (25% of the period in a bank, 20% in the tracker)
+proc budgets {partition period} {
+    set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
+    lassign $shares input output
+    return [dict create input_max [expr {$input * $period}] input_min 30.0 output_max [expr {$output * $period}]]
+}
 set latencies [dict get [::clock_arrival::latencies] clk]
 set failures 0
+set partition_means {}
 set table [open $out/budgets.rpt w]
 puts $table [format "%-10s %10s %12s %12s %12s" partition mean_ps input_max input_min output_max]
 foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
@@ -71,6 +77,8 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
         error "no register of $partition has a clock arrival"
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    lappend partition_means $partition $mean
+    set budget [budgets $partition $period]
     set worst [dict create input_max inf input_min inf output_max inf]
     foreach pin [get_pins $partition/*] {
         set port [get_property $pin lib_pin_name]
@@ -83,11 +91,11 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
             if {$direction eq "input" && $leaf_direction eq "input"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
                 set early [expr {[get_property $leaf arrival_min_rise] - $mean}]
-                dict set worst input_max [expr {min([dict get $worst input_max], [dict get $budgets input_max] - $late)}]
-                dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budgets input_min])}]
+                dict set worst input_max [expr {min([dict get $worst input_max], [dict get $budget input_max] - $late)}]
+                dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budget input_min])}]
             } elseif {$direction eq "output" && $leaf_direction eq "output"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
-                dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budgets output_max] - $late)}]
+                dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budget output_max] - $late)}]
             }
         }
     }
@@ -101,11 +109,37 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
 }
 close $table
 
+# Clock across the levels: insertion at the top's registers, each partition's mean against
+# it (at most 5% of the period apart), and the skew over every register of the slice
+set top_times {}
+set all_times {}
+dict for {pin corners} $latencies {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend all_times $time
+    if {![regexp {^(u_bank[0-3]|u_tracker)/} [get_full_name $pin]]} {
+        lappend top_times $time
+    }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+set clock_report [open $out/clock.rpt w]
+puts $clock_report [format "top registers: mean insertion %.1f ps" $top_mean]
+puts $clock_report [format "all registers: %.1f to %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$all_times] \
+    [tcl::mathfunc::max {*}$all_times] [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+foreach {partition mean} $partition_means {
+    set apart [expr {$mean - $top_mean}]
+    puts $clock_report [format "%-10s mean %.1f ps, %+.1f ps from the top's" $partition $mean $apart]
+    if {abs($apart) > 0.05 * $period} {
+        incr failures
+    }
+}
+close $clock_report
+
 set summary [open $out/summary.rpt w]
-puts $summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d budget misses" $mode $corner $setup $hold $failures]
+puts $summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d budget and clock misses" $mode $corner $setup $hold $failures]
 close $summary
 puts [exec cat $out/summary.rpt]
 puts [exec cat $out/budgets.rpt]
+puts [exec cat $out/clock.rpt]
 if {$setup < 0 || $hold < 0 || $failures} {
     puts "FLAT FAIL $mode $corner"
     exit 1

@@ -75,19 +75,19 @@ sdc = ["flow/dir_tracker/dir_tracker.sdc"]
 name = "shift"
 sdc = ["flow/dir_tracker/dir_tracker.sdc"]
 
-# Partition port budgets: 70% of the period outside an input, 75% outside an output
+# Partition port budgets: 65% of the period outside an input, 80% outside an output
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.030, 0.8232]
-output_ns = [0.0, 0.882]
+input_ns = [0.030, 0.7644]
+output_ns = [0.0, 0.9408]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 7.0]
-output_ns = [0.0, 7.5]
+input_ns = [0.030, 6.5]
+output_ns = [0.0, 8.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 
 # Scan ports that the stitch joined straight to a flop get a buffer at the pin, as every
 # other port has. An output's buffer drives the port alone, so the flop's other loads keep
-# their timing.
+# their timing. The port keeps its net, whose name the netlist gives to the port, and the
+# cells behind the buffer move to a new net.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
@@ -25,14 +26,16 @@ foreach bterm [$block getBTerms] {
     if {$buffered || ![llength [$net getITerms]]} continue
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block ${name}_inner]
+    foreach iterm [$net getITerms] {
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
@@ -58,8 +61,10 @@ foreach iterm $partition_clocks {
 }
 
 # The dummy loads for balancing name an inverter that the tree builder cannot find in the
-# database (CTS-0118), so they are left out.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $clock_buffers -root_buf $clock_root_buffer
+# database (CTS-0118), so they are left out. The top's registers lie around the partitions,
+# and buffers dropped over a partition were legalized far from their branch, so the tree
+# keeps its buffers off them.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -obstruction_aware -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 proc leaf_buffers {block} {
     set leaves {}

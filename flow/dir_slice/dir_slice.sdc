@@ -38,7 +38,9 @@ if {$mode eq "func"} {
 # Their views have no arcs there, and the tracker pins they reach are held at 0.
 set_case_analysis 0 [get_pins {u_bank*/rs_snoop_op[2] u_bank*/rs_snoop_op[3]}]
 
-# Drivers and loads
+# Drivers and loads. The top's nets run across the die, and a weak gate on a long one took
+# 860 ps after global routing, so data slew is held to 200 ps and repair buffers them.
+set_max_transition 200 [current_design]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports scan_out[*]]

@@ -51,11 +51,13 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 set outputs [all_outputs]
-set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
+# The tracker's inputs keep 35% of the period inside, because the victim inputs fan out
+# to every evict slot. Its outputs come from flops and need only 20%.
+set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
 # The earliest input comes from a flop in a peer or the top, so it arrives at least a
 # clock-to-output after the mean clock arrival. Flat timing holds the top to that.
 set_input_delay {*}$outside -min 30 $inputs
-set_output_delay {*}$outside -max [expr {0.75 * $period}] $outputs
+set_output_delay {*}$outside -max [expr {0.80 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 if {$mode eq "flow"} {
     # The flow gives scan_en and test_mode the whole period. They switch at shift speed only,

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 
 # Scan ports that the stitch joined straight to a flop get a buffer at the pin, as every
 # other port has. An output's buffer drives the port alone, so the flop's other loads keep
-# their timing.
+# their timing. The port keeps its net, whose name the netlist gives to the port, and the
+# cells behind the buffer move to a new net.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
@@ -24,14 +25,16 @@ foreach bterm [$block getBTerms] {
     if {$buffered || ![llength [$net getITerms]]} continue
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block ${name}_inner]
+    foreach iterm [$net getITerms] {
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
@@ -45,8 +48,7 @@ set_wire_rc -clock -layer M5
 
 # The register files' clock pins come off the tree while it is built, since the tree builder
 # would put them on a macro tree of their own with a different latency. Each is hung on the
-# nearest leaf of the register tree afterwards. At the top the partitions stay on the tree,
-# which balances them by the insertion delay of their timing views.
+# nearest leaf of the register tree afterwards.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {

@@ -47,9 +47,22 @@ module fakeregfile_128x64 (
       while (text_length < 128 && fault_text[8*text_length +: 8] != 8'd0) begin
         text_length = text_length + 1;
       end
+      // A netlist names a flattened instance with '/' and may escape it, so '/' reads as
+      // '.' and a backslash is dropped.
       path_length = 0;
       while (path_length < 256 && path[8*path_length +: 8] != 8'd0) begin
         path_length = path_length + 1;
+      end
+      for (index = path_length - 1; index >= 0; index = index - 1) begin
+        if (path[8*index +: 8] == "/") begin
+          path[8*index +: 8] = ".";
+        end else if (path[8*index +: 8] == "\\") begin
+          for (shift = index; shift < path_length - 1; shift = shift + 1) begin
+            path[8*shift +: 8] = path[8*(shift+1) +: 8];
+          end
+          path[8*(path_length-1) +: 8] = 8'd0;
+          path_length = path_length - 1;
+        end
       end
       found = 1'b0;
       for (shift = 0; shift + text_length <= path_length; shift = shift + 1) begin

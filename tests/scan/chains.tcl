@@ -1,8 +1,8 @@
-# Scan chains of a placed level, traced from each scan_in port to its scan_out port, and the
+# Scan chains of a placed or routed level, traced from each scan_in port to its scan_out port, and the
 # level's netlist for the shift simulation. LEVEL names the level and OUT the folder to write.
 set level $::env(LEVEL)
 set out $::env(OUT)
-read_db build/$level/place.odb
+read_db build/$level/$::env(STAGE).odb
 set block [ord::get_db_block]
 file mkdir $out
 

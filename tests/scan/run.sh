@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Scan shift simulation of each placed level, partitions first
+# Scan shift simulation of each level, partitions first, on its routed database (or the one that
+# STAGE names)
 #   tests/scan/run.sh [--edit SED_SCRIPT] [LEVEL ...]
 # --edit changes every written netlist with the sed script before it is simulated.
 set -uo pipefail
@@ -40,7 +41,7 @@ done
 status=0
 for level in "${levels[@]}"; do
   out=$base/$level
-  placed=build/$level/place.odb
+  placed=build/$level/${STAGE:-route}.odb
   rm -rf "$out"
   mkdir -p "$out"
   if [[ ! -f $placed ]]; then
@@ -49,8 +50,8 @@ for level in "${levels[@]}"; do
     continue
   fi
 
-  # Netlist and chain table from the placed database
-  LEVEL=$level OUT=$out timeout 600 openroad -threads 1 -no_init -no_splash -exit tests/scan/chains.tcl \
+  # Netlist and chain table from the database
+  LEVEL=$level STAGE=${STAGE:-route} OUT=$out timeout 600 openroad -threads 1 -no_init -no_splash -exit tests/scan/chains.tcl \
     > "$out/trace.log" 2>&1
   traced=$?
   grep -E "^(chain |FAIL |$level: )" "$out/trace.log"
