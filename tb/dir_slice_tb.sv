@@ -489,6 +489,12 @@ module dir_slice_tb;
         end
       end
     end
+
+    // The walk makes no ECC error, so every bank's counts stay at 0
+    for (int bank = 0; bank < BANKS; bank++) begin
+      cfg_check(bank_reg(bank, 16'h00), 32'hFFFF_FFFF, 32'h0, $sformatf("bank %0d corrected count after the walk", bank));
+      cfg_check(bank_reg(bank, 16'h04), 32'hFFFF_FFFF, 32'h0, $sformatf("bank %0d uncorrectable count after the walk", bank));
+    end
     if (worst > LATENCY_LIMIT) begin
       env.fail($sformatf("request latency of %0d cycles, the specification allows %0d", worst, LATENCY_LIMIT));
     end
@@ -1377,6 +1383,348 @@ module dir_slice_tb;
     flush_agents();
   endtask
 
+  // A release and a victim release reach one bank close together while a
+  // GetS to the victim is retried, so a replay under way can count both, and
+  // it must still see the count move. With snoops held, a GetS from dreq
+  // waits for an owner snoop in the bank, six GetS wait for owner snoops in
+  // bank 2, and a miss to a full set of the bank evicts a line among them.
+  // The trials move the miss among the six GetS and let the snoops go at
+  // eight different cycles. Each trial adds two releases to the bank, so
+  // pairs of trials start from both values of the count's bit 1. The six
+  // GetS to bank 2 hold entries 0 to 5, so the retried GetS takes entry 6.
+  task automatic race_retry_bunch();
+    logic [LINE_W-1:0] victim;
+    logic [31:0] live;
+    snoop_t held;
+    for (int position = 0; position <= 6; position++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        flush_agents();
+        for (int way = 0; way < WAYS; way++) begin
+          void'(env.issue(8 + way, OP_GETS, make_line(1, 46, 1'b0, 3200 + way)));
+        end
+        for (int i = 0; i < 6; i++) begin
+          void'(env.issue(12, OP_GETS, make_line(2, 70 + i, 1'b0, 3210)));
+        end
+        void'(env.issue(6, OP_GETS, make_line(1, 48, 1'b0, 3230)));
+        wait_quiet();
+
+        env.snp_hold = 1;
+        void'(env.issue(13, OP_GETS, make_line(1, 48, 1'b0, 3230)));
+        tick(10);
+        victim = '0;
+        for (int i = 0; i <= 6; i++) begin
+          if (i == position) begin
+            void'(env.issue(7, OP_GETS, make_line(1, 46, 1'b0, 3220)));
+            tick(20);
+            foreach (env.snp_buffer[j]) begin
+              held = decode_snoop(env.snp_buffer[j]);
+              if (held.ttag >= TTAG_EVICT_BASE && set_of(held.line) == 46) begin
+                victim = held.line;
+              end
+            end
+          end
+          if (i < 6) begin
+            void'(env.issue(1 + i, OP_GETS, make_line(2, 70 + i, 1'b0, 3210)));
+            tick(4);
+          end
+        end
+        tick(20);
+        cfg_read(REG_TRACKER + 16'h0, live);
+        if (live != 7 || victim == '0) begin
+          env.stop($sformatf("%0d tracker entries held instead of 7, victim %010h", live, victim));
+        end
+        void'(env.issue(0, OP_GETS, victim));
+        tick(10 + delay);
+        env.snp_hold = 0;
+        wait_quiet();
+      end
+    end
+    flush_agents();
+  endtask
+
+  // A single-bit error in each way of both sub-tables is corrected. The GetS
+  // that meets it snoops the owner, and only the corrected count moves.
+  task automatic race_ecc_ways();
+    logic [LINE_W-1:0] line;
+    logic [31:0] corrected_before;
+    logic [31:0] corrected_after;
+    logic [31:0] bad_before;
+    logic [31:0] bad_after;
+    longint snoops;
+    for (int home = 0; home < 2; home++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int i = 0; i < way; i++) begin
+          void'(env.issue(8 + i, OP_GETS, make_line(1, 12 + 4 * home + way, home == 1, 3000 + i)));
+          wait_quiet();
+        end
+        line = make_line(1, 12 + 4 * home + way, home == 1, 3000 + way);
+        cfg_write(bank_reg(1, 16'h0C), 32'h1);
+        void'(env.issue(8 + way, OP_GETS, line));
+        wait_quiet();
+
+        cfg_read(bank_reg(1, 16'h00), corrected_before);
+        cfg_read(bank_reg(1, 16'h04), bad_before);
+        snoops = env.snoop_count;
+        void'(env.issue(way, OP_GETS, line));
+        wait_quiet();
+        cfg_read(bank_reg(1, 16'h00), corrected_after);
+        cfg_read(bank_reg(1, 16'h04), bad_after);
+        if (env.snoop_count - snoops != 1) begin
+          env.fail($sformatf("single-bit error in way %0d of home %0d: %0d snoops, expected one to the owner", way, home, env.snoop_count - snoops));
+        end
+        if (corrected_after != corrected_before + 1 || bad_after != bad_before) begin
+          env.fail($sformatf("single-bit error in way %0d of home %0d: corrected count %0d to %0d, uncorrectable count %0d to %0d",
+                             way, home, corrected_before, corrected_after, bad_before, bad_after));
+        end
+      end
+    end
+  endtask
+
+  // One failing way adds one to the uncorrectable count in every lookup of its
+  // set. A Put that meets it gets PutAck and writes nothing, so 130 stale PutS
+  // add exactly 130 and carry the count past bit 7.
+  task automatic race_ecc_count();
+    logic [LINE_W-1:0] line;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    line = make_line(3, 66, 1'b0, 3100);
+    cfg_write(bank_reg(3, 16'h0C), 32'h3);
+    void'(env.issue(5, OP_GETS, line));
+    wait_quiet();
+    cfg_read(bank_reg(3, 16'h04), count_before);
+    for (int i = 0; i < 130; i++) begin
+      void'(env.issue(i % AGENTS, OP_PUTS, make_line(3, 66, 1'b0, 3110 + i)));
+    end
+    wait_quiet();
+    cfg_read(bank_reg(3, 16'h04), count_after);
+    if (count_after != count_before + 130) begin
+      env.fail($sformatf("bank 3 uncorrectable count went from %0d to %0d over 130 PutS, expected %0d", count_before, count_after, count_before + 130));
+    end
+    cfg_check(bank_reg(3, 16'h08), 32'h8000_03FF, {1'b1, 21'h0, 2'd0, 1'b0, 7'd66}, "bank 3 last uncorrectable error after the PutS");
+    void'(env.issue(5, OP_PUTE, line));
+    wait_quiet();
+  endtask
+
+  // Four evictions in one bank wait with their snoops held, so every evict
+  // slot of the bank is in use. Two GetM on one channel to each evicted line,
+  // made after its set has an invalid way again, must wait until that
+  // eviction has finished and are then served in arrival order.
+  task automatic race_victim_entries();
+    logic [LINE_W-1:0] resident[VICTIM_ENTRIES][WAYS];
+    logic [LINE_W-1:0] evicted[VICTIM_ENTRIES];
+    bench_op waiting[$];
+    bench_op put;
+    snoop_t held;
+    int index;
+    int first;
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        resident[k][way] = make_line(2, 84 + k, 1'b0, 2700 + way);
+        void'(env.issue(way + 8 * (k % 2), OP_GETS, resident[k][way]));
+        wait_quiet();
+      end
+    end
+
+    env.snp_hold = 1;
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      void'(env.issue(4 + 8 * (k % 2), OP_GETS, make_line(2, 84 + k, 1'b0, 2710)));
+      tick(20);
+    end
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      evicted[k] = '0;
+    end
+    foreach (env.snp_buffer[i]) begin
+      held = decode_snoop(env.snp_buffer[i]);
+      index = int'(set_of(held.line)) - 84;
+      if (held.ttag >= TTAG_EVICT_BASE && index >= 0 && index < VICTIM_ENTRIES) begin
+        evicted[index] = held.line;
+      end
+    end
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      if (evicted[k] == '0) begin
+        env.stop($sformatf("the miss to the full set %0d of bank 2 evicted no line", 84 + k));
+      end
+    end
+
+    // Free a way of each set, then ask for the evicted line twice
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      index = resident[k][0] == evicted[k] ? 1 : 0;
+      put = env.issue(index + 8 * (k % 2), OP_PUTE, resident[k][index]);
+      wait_done(put, "PutE while the evictions wait");
+      waiting.push_back(env.issue(6 + 8 * (k % 2), OP_GETM, evicted[k]));
+      waiting.push_back(env.issue(7 + 8 * (k % 2), OP_GETM, evicted[k]));
+    end
+    tick(60);
+    foreach (waiting[i]) begin
+      if (waiting[i].done) begin
+        env.fail($sformatf("GetM of line %010h was served while its eviction still waited for its snoop", waiting[i].line));
+      end
+    end
+    env.snp_hold = 0;
+    wait_quiet();
+    for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+      first = 6 + 8 * (k % 2);
+      if (env.copy_of(first, evicted[k]).state != ST_I || env.copy_of(first + 1, evicted[k]).state != ST_M) begin
+        env.fail($sformatf("two GetM to line %010h from agents %0d and %0d on one channel were not served in arrival order", evicted[k], first, first + 1));
+      end
+    end
+  endtask
+
+  // Tags with their high bits set, and then their complements, in every way of
+  // both sub-tables of every bank. A GetS from another agent must find each line.
+  task automatic race_tag_bits();
+    logic [TAG_W-1:0] patterns[4];
+    logic [LINE_W-1:0] line[WAYS];
+    longint snoops;
+    longint evictions;
+    patterns = '{31'h7FFF_FC00, 31'h0000_03FC, 31'h00FF_FC00, 31'h0080_03FC};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          line[way] = line_of(2'(bank), SET_W'(52 + p), patterns[p] | TAG_W'(way));
+          void'(env.issue(8 + way, OP_GETS, line[way]));
+          wait_quiet();
+        end
+        if (env.device_homed(line[0]) != (p >= 2)) begin
+          env.stop($sformatf("line %010h of the tag race is in the wrong home", line[0]));
+        end
+        snoops = env.snoop_count;
+        evictions = env.evict_snoop_count;
+        for (int way = 0; way < WAYS; way++) begin
+          void'(env.issue(way, OP_GETS, line[way]));
+          wait_quiet();
+        end
+        if (env.snoop_count - snoops != WAYS || env.evict_snoop_count != evictions) begin
+          env.fail($sformatf("GetS to four owned lines with tags %08h in bank %0d: %0d snoops and %0d evictions, expected %0d snoops",
+                             patterns[p], bank, env.snoop_count - snoops, env.evict_snoop_count - evictions, WAYS));
+        end
+      end
+    end
+  endtask
+
+  // Dirty victims fill the four evict slots of a bank while their snoops are
+  // held. The victim in one slot is device-homed and the others host-homed,
+  // and the last request on dreq names a host-homed line. Each slot in turn
+  // takes the device-homed victim, and every MemWr must name its line's home.
+  task automatic race_victim_homes();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int odd = 0; odd < VICTIM_ENTRIES; odd++) begin
+        for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            void'(env.issue(way + 4 * (k % 2), OP_GETM, make_line(bank, 114 + k, k == odd, 2800 + way)));
+          end
+          wait_quiet();
+        end
+        env.snp_hold = 1;
+        for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+          void'(env.issue(k, OP_GETS, make_line(bank, 114 + k, k == odd, 2810)));
+          tick(20);
+        end
+        void'(env.issue(8 + odd, OP_GETS, make_line(bank, 118, 1'b0, 2820 + odd)));
+        tick(40);
+        env.snp_hold = 0;
+        wait_quiet();
+        flush_agents();
+      end
+    end
+  endtask
+
+  // A response with the tag of evict slot 1 of a bank, from the holder of the
+  // victim, is sent at one of 12 cycles around the eviction into that slot.
+  // Whether it comes before the slot is loaded, in the cycle it is loaded or
+  // while the slot waits for the snoop, it must be counted exactly once, since
+  // the holder's own answer follows. Two misses to full sets of one bank in
+  // consecutive cycles put the second victim into slot 1.
+  task automatic race_slot_strays();
+    logic [RSP_FLIT_W-1:0] response;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          void'(env.issue(4, OP_GETS, make_line(bank, 126, 1'b0, 2900 + way)));
+          void'(env.issue(5, OP_GETS, make_line(bank, 127, 1'b0, 2900 + way)));
+        end
+        wait_quiet();
+        cfg_read(REG_TRACKER + 16'h4, count_before);
+        void'(env.issue(0, OP_GETS, make_line(bank, 126, 1'b0, 2910)));
+        void'(env.issue(1, OP_GETS, make_line(bank, 127, 1'b0, 2910)));
+        tick(offset);
+        response = '0;
+        response[RSP_OPCODE_LSB +: 4] = RSP_IHITSE;
+        response[RSP_AGENT_LSB +: AGENT_W] = 4'd5;
+        response[RSP_TTAG_LSB +: TTAG_W] = TTAG_EVICT_BASE + 7'(VICTIM_ENTRIES * bank + 1);
+        env.srsp_queue.push_back(response);
+        wait_quiet();
+        cfg_read(REG_TRACKER + 16'h4, count_after);
+        if (count_after != count_before + 1) begin
+          env.fail($sformatf("stray response for evict slot 1 of bank %0d sent %0d cycles after the misses: unexpected count went from %0d to %0d",
+                             bank, offset, count_before, count_after));
+        end
+        flush_agents();
+      end
+    end
+  endtask
+
+  // Seven GetM from dreq queue on a line whose eviction waits for its MemWr,
+  // which the full mreq channel holds back. Meanwhile, in bank 2, a GetM from a sharer ends
+  // with CmpM and lets go a stale PutS queued behind it. Once the MemWr
+  // leaves, the seven GetM must be served in arrival order, so each completes
+  // after the one before it.
+  task automatic race_line_queue();
+    logic [LINE_W-1:0] set_lines[WAYS];
+    logic [LINE_W-1:0] victim;
+    logic [LINE_W-1:0] shared;
+    bench_op queued[$];
+    flush_agents();
+    env.keep_mode = 1;
+    shared = make_line(2, 40, 1'b1, 2950);
+    void'(env.issue(2, OP_GETS, shared));
+    wait_quiet();
+    void'(env.issue(3, OP_GETS, shared));
+    wait_quiet();
+    for (int way = 0; way < WAYS; way++) begin
+      set_lines[way] = make_line(1, 44, 1'b0, 2960 + way);
+      void'(env.issue(4 + way, OP_GETM, set_lines[way]));
+    end
+    wait_quiet();
+
+    // Reads from bank 0 take every mreq credit, so the victim's MemWr stays in the tracker
+    env.mreq_hold = 1;
+    for (int i = 0; i < OUTPUT_CREDITS; i++) begin
+      void'(env.issue(1, OP_GETS, make_line(0, 100 + i, 1'b0, 2980 + i)));
+    end
+    tick(40);
+    void'(env.issue(0, OP_GETS, make_line(1, 44, 1'b0, 2970)));
+    tick(60);
+    victim = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (env.copy_of(4 + way, set_lines[way]).state == ST_I) begin
+        victim = set_lines[way];
+      end
+    end
+    if (victim == '0) begin
+      env.stop("the miss to the full set 44 of bank 1 evicted no line");
+    end
+    for (int i = 0; i < 7; i++) begin
+      queued.push_back(env.issue(9 + i, OP_GETM, victim));
+    end
+    tick(30);
+    void'(env.issue(2, OP_GETM, shared));
+    tick();
+    void'(env.issue(8, OP_PUTS, shared));
+    tick(60);
+    env.mreq_hold = 0;
+    wait_quiet();
+    env.keep_mode = -1;
+    for (int i = 1; i < queued.size(); i++) begin
+      if (queued[i].done_cycle <= queued[i - 1].done_cycle) begin
+        env.fail($sformatf("GetM of agent %0d to line %010h finished at cycle %0d, not after the earlier GetM of agent %0d on dreq (cycle %0d)",
+                           queued[i].agent, victim, queued[i].done_cycle, queued[i - 1].agent, queued[i - 1].done_cycle));
+      end
+    end
+  endtask
+
   task automatic test_races();
     env.response_delay_max = 1;
     env.forward_delay_max = 2;
@@ -1390,6 +1738,8 @@ module dir_slice_tb;
     race_memory_order();
     race_victim_back_to_back();
     race_ecc();
+    race_ecc_ways();
+    race_ecc_count();
     race_streaming_misses();
     race_hot_set();
     race_ecc_parked();
@@ -1399,6 +1749,12 @@ module dir_slice_tb;
     race_shared_victims();
     race_dirty_victims();
     race_retry_wrap();
+    race_retry_bunch();
+    race_victim_homes();
+    race_victim_entries();
+    race_slot_strays();
+    race_line_queue();
+    race_tag_bits();
     check_tracker_idle();
   endtask
 
