@@ -65,10 +65,10 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault +stuck_macro=u_bank2.u_sram_d1 +stuck_bit=18 +stuck_value=1 +stuck_index=21",
+      "+test=bist_fault +stuck_macro=u_bank2.*u_sram_d1 +stuck_bit=18 +stuck_value=1 +stuck_index=21",
       "+test=bist_fault +stuck_macro=u_payload_device +stuck_bit=62 +stuck_value=0 +stuck_index=33",
-      "+test=bist_fault +stuck_macro=u_bank0.u_sram_h1 +stuck_bit=23 +stuck_value=1 +stuck_index=1",
-      "+test=bist_fault +stuck_macro=u_bank3.u_sram_d2 +stuck_bit=18 +stuck_value=1 +stuck_index=30",
+      "+test=bist_fault +stuck_macro=u_bank0.*u_sram_h1 +stuck_bit=23 +stuck_value=1 +stuck_index=1",
+      "+test=bist_fault +stuck_macro=u_bank3.*u_sram_d2 +stuck_bit=18 +stuck_value=1 +stuck_index=30",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -26,7 +26,12 @@ module fakeregfile_128x64 (
   integer path_length;
   integer shift;
   integer index;
+  integer star;
+  integer tail_length;
+  integer head_length;
+  integer head_shift;
   reg same;
+  reg head_same;
   reg found;
 
   initial begin
@@ -64,16 +69,37 @@ module fakeregfile_128x64 (
           path_length = path_length - 1;
         end
       end
+      // TEXT may hold one '*' for any run of characters, since a netlist can add to the
+      // names between two instances. The strings are stored last character first, so the
+      // part after the '*' is matched first and the part before it further up the path.
+      star = -1;
+      for (index = 0; index < text_length; index = index + 1) begin
+        if (fault_text[8*index +: 8] == "*") begin
+          star = index;
+        end
+      end
+      tail_length = (star < 0) ? text_length : star;
+      head_length = (star < 0) ? 0 : text_length - star - 1;
       found = 1'b0;
-      for (shift = 0; shift + text_length <= path_length; shift = shift + 1) begin
+      for (shift = 0; shift + tail_length <= path_length; shift = shift + 1) begin
         same = 1'b1;
-        for (index = 0; index < text_length; index = index + 1) begin
+        for (index = 0; index < tail_length; index = index + 1) begin
           if (path[8*(shift+index) +: 8] != fault_text[8*index +: 8]) begin
             same = 1'b0;
           end
         end
         if (same && text_length > 0) begin
-          found = 1'b1;
+          for (head_shift = shift + tail_length; head_shift + head_length <= path_length; head_shift = head_shift + 1) begin
+            head_same = 1'b1;
+            for (index = 0; index < head_length; index = index + 1) begin
+              if (path[8*(head_shift+index) +: 8] != fault_text[8*(star+1+index) +: 8]) begin
+                head_same = 1'b0;
+              end
+            end
+            if (head_same) begin
+              found = 1'b1;
+            end
+          end
         end
       end
       if (found && fault_bit >= 0 && fault_bit < 64) begin
