@@ -10,3 +10,9 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 09,dir_tracker,place,-16.0,-1837,-4.2,0.099,not routed,8782,"record 05: final of this pass; func and bist WNS, shift +2236; victim input paths"
 10,dir_slice,place,+133.4,0,+12.8,0.099,not routed,44467,"record 06: on the partition abstracts; shift +5102; 10 top chains of 471 flops fail the check"
 11,dir_slice,place,+32.4,0,+12.9,0.099,not routed,44471,"record 06: top placed again with twelve chains of at most 392 flops; shift +5106; every floorplan and scan check passes; worst path rst_n to the ingress"
+12,dir_tracker,place,-63.9,-13012,-0.3,,not routed,13035 core,"record 07: 32 entries; victim input buffers pulled away from their pins"
+13,dir_tracker,global route,-27.4,-2015,+7.1,0,not routed,13035 core,"record 07: input buffers held at the pins; CTS -35.3; first global route stopped on GRT-0228"
+14,dir_tracker,route,-71.7,-20400,+9.3,0,0,13035 core,"records 07 and 09: inputs 65% and outputs 80% outside; CTS -9.2, global route -50.2; sign-off figures at SS/FF, IR 0.541%"
+15,dir_bank,route,+6.6,0,+10.3,0,0,5992 core,"record 08: SIGNOFF PASS on commit 54c9d22 (signoff --record); IR 0.393%"
+16,dir_slice,global route,-704.6,,-197.9,0,not routed,,"record 10: trial on the tracker's tree-stage view; repair after global routing stopped by hand after 30 minutes"
+17,dir_slice,global route,-548.9,,-79.5,0,not routed,,"record 10: clock on M5 to M7; repair of hold alone after global routing stopped by hand after 40 minutes"
