@@ -1,6 +1,6 @@
 # Newquay-DIR directory slice
 
-Newquay-DIR is one slice of an SoC's host-device coherence directory: the home agent for the lines that the mesh hashes to it, tracking the MESI state of every copy that eight host core clusters and eight accelerator clusters hold. It holds no line data. It answers requests with snoops, completions and memory requests over six credit channels to the mesh stop. The slice is built in ASAP7 at 850 MHz as two levels: four `dir_bank` partitions (128 sets by 4 ways for each home, eight 128x64 register files each), one `dir_tracker` partition (40 transactions, two 64x64 register files) and the top `dir_slice`, with memory BIST over all 34 macros and scan.
+Newquay-DIR is one slice of an SoC's host-device coherence directory: the home agent for the lines that the mesh hashes to it, tracking the MESI state of every copy that eight host core clusters and eight accelerator clusters hold. It holds no line data. It answers requests with snoops, completions and memory requests over six credit channels to the mesh stop. The slice is built in ASAP7 at 850 MHz as two levels: four `dir_bank` partitions (128 sets by 4 ways for each home, eight 128x64 register files each), one `dir_tracker` partition (32 transactions, two 64x64 register files) and the top `dir_slice`, with memory BIST over all 34 macros and scan.
 
 ![dir_slice placed](runs/dir_slice.png)
 
@@ -8,36 +8,38 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Targets and results
 
-The design is **not signed off**. Only the groups below have been run. Routing, extraction, the sign-off timing modes at both corners, IR drop, DRC and LVS have not been run at any level yet.
+The design is **not signed off**. `dir_bank` passes its full sign-off run. `dir_tracker` misses setup by 72 ps and its share of the IR drop, and the top is routed for the first time with its setup and hold far from closed. The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them. RTL freeze has not been declared.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | placed WNS at SS in `func` and `bist`: `dir_bank` +15.7 ps, `dir_tracker` -16.0 ps, `dir_slice` +32.4 ps (ideal clocks, placement parasitics, partition paths not in the top's figure) | runs 08, 09 and 11 in `runs/runs.csv` |
-| hold at FF | closes | placed: `dir_bank` +0.1 ps, `dir_tracker` -4.2 ps, `dir_slice` +12.9 ps | runs 08, 09, 11 |
-| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | `signoff --only lock,design,bench,coverage,mutants`, commit f719e35 |
-| latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same run |
-| BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one | same run |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage passes; mutants pass | same run (`build/signoff/mut_final`) |
-| SLVT share | at most 32% of cells | `dir_bank` 20.5%, `dir_tracker` 18.4%, `dir_slice` 8.7% (placed) | runs 08, 09, 11 |
-| starting utilization | 54% in both partitions | `dir_bank` 54.07%, `dir_tracker` 54.0% | runs 08, 09 |
-| channels between partitions | at most 12 um | 11.66 um beside the tracker | runs 10, 11 |
-| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` 388, top 392 in twelve chains; `make scan-shift` shifts every chain of every level | runs 08, 09 and 11 |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | not run | |
-| flat timing in all three modes with extracted parasitics | closes | not run (nothing is routed yet) | |
-| cells | about 116,000 placed | 125,850 placed, taps left out: `dir_bank` 8,532 each, `dir_tracker` 67,113, top 24,614 | runs 08, 09, 11 |
+| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +6.6 ps; `dir_tracker` -71.7 ps in `func` and `bist` (790 endpoints); `dir_slice` -531.5 ps after global routing | runs 15, 14, 18 |
+| hold at FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +9.3 ps; `dir_slice` -83.8 ps after global routing | runs 15, 14, 18 |
+| sign-off | `signoff run` passes at every level | `dir_bank` SIGNOFF PASS; `dir_tracker` fails slack, ir and one port buffer; `dir_slice` see runs/10 | `build/signoff/LEVEL`, commit fffda47 and later |
+| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level |
+| latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
+| BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one, on the RTL and on the bank and tracker netlists | same, and gatesim of both partitions |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels (bank 27 and 16, tracker 26 and 17, slice 27 and 15 caught) | `build/signoff/h_*` |
+| SLVT share | at most 32% of cells | `dir_bank` 20.5%, `dir_tracker` 18.8% (placed) | runs 08, 14 |
+| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | runs 08, 14 |
+| channels between partitions | at most 12 um | 11.66 um beside the tracker | run 11 |
+| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 338 in 16 chains, top 392 in twelve | runs 08, 14, 11 |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.541% (over its share) | runs 15, 14 |
+| flat timing in all three modes with extracted parasitics | closes | see runs/10 | |
+| cells | about 116,000 placed | see doc/plan.rst | |
 
 ## Status
 
-Every level is synthesized at full size and placed with repair on its own floorplan at the target clock, and the bench passes with the three figures. CI runs the function checks, the flow of `dir_bank` through placement, an early sign-off run of every level and the floorplan checker.
+Every level is synthesized at full size, placed, given a clock tree, routed and streamed to GDS by `make`. `dir_bank` is signed off. `TRACKER_ENTRIES` is 32, set from the cell counts.
 
 Open items:
 
-* Nothing has been routed, so no sign-off run beyond `lock`, `design`, `bench`, `coverage`, `mutants` and the early runs has been made, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) are not built yet.
-* The tracker is three times its planned 22,000 cells at 40 entries. From its flop counts (5,393 at 32 entries, 6,204 at 40) 32 entries would bring the slice to about 117,000 placed cells, nearer the planned 116,000 (an estimate that scales the tracker by its flops). `TRACKER_ENTRIES` is still 40 and has not been set from the cell counts.
-* The tracker misses placed timing by 16 ps on the victim inputs from the banks, within the 59 ps allowed at this stage.
-* The bank drives `rs_snoop_op[3:2]` from tie cells, so the top's SDC holds those tracker pins by case analysis.
+* `dir_tracker` misses setup by 71.7 ps at SS on the path from a registered response tag through the ack decode to the transaction table's vectors, where an INVx1 drives 17 fF after routing. Its static drop is 0.541% at the host payload register file against its 0.5% share. `scan_out[7]` has no port buffer. There is no repair after detailed routing yet.
+* The top's own cells spread into the channels and the region above the tracker, so paths between them miss setup by over 500 ps after global routing, and the top's tree has about 260 ps of skew between its own registers. Repair after global routing ran for over 40 minutes without finishing, so the top is routed without it. Its placement needs regions, and its tree a design of its own.
+* Flat timing across the levels and the IR sum are written (`make flat-timing`, `make ir-sum`) and have been run only as far as runs/10 says.
+* The tracker reads none of `req_attr`, `rs_grant`, `rs_bias`, `rs_state` or the low bit of `vic_state`, and the bank drives `rs_snoop_op[3:2]` from tie cells. Sign-off allows them with reasons; they are candidates for the last RTL changes before freeze.
+* Misses stand in `signoff/pending` with their figures.
 
-The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the placed netlist), `make check-floorplan` and `make model`. All of them pass on the current databases.
+The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist), `make check-floorplan`, `make flat-timing`, `make ir-sum` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`) that must fail on a planted fault.
 
 ## Tools
 
@@ -53,10 +55,13 @@ CI runs this on every landing (`.ci/run`). It runs `signoff run signoff/dir_slic
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs every entry of `tests/bench/runs.txt` |
+| `make bench` | builds the testbench with Verilator and runs every entry of the run list in `design.json` |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation, with `-bad` twins that must fail |
 | `make place-LEVEL`, `make report-LEVEL` | the flow of one level through placement, and its placed timing in every mode |
+| `make gds-LEVEL`, `make abstract-LEVEL` | the flow through clock tree, routing and GDS, and a partition's LEF and Liberty |
+| `make views` | the hand-off views of every level: GDS, netlist, SPEF and the SDC of each mode, with the partitions' LEF and Liberty |
+| `make signoff` | every level from the RTL to GDS, the sign-off of each level and the project's own checks (hours) |
 | `make check-floorplan` | floorplan and scan targets on the placed partitions |
 
 ## Layout of the repository
