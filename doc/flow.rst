@@ -94,10 +94,12 @@ Clock tree
 
 The tree is built from LVT buffers (BUFx4 to BUFx12) with the clock wires estimated at M5's resistance, since the platform's default clock wire is three times as resistive. The tree builder would give the register files a tree of their own, clocked well apart from the registers, so their clock pins are taken off the clock net while the tree is built. Each register file then gets a BUFx6f beside its clock pins, driven from the net two levels above the nearest leaf buffer. Its own buffer and its longer wire stand in for the leaf level, so it is clocked about when the registers are. The balancing dummy loads are left out because the tree builder cannot find their cell in the database (CTS-0118). After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the propagated mean arrival, and setup and then hold are repaired at SS and FF with a hold margin of 15 ps.
 
+The top has a clock tree stage of its own (``flow/dir_slice/cts.tcl``). The tree builder gave the partitions' clock pins a short tree of their own, far ahead of the top's registers, so they are taken off the clock net while the tree is built. Each then gets a BUFx12 beside its pin, fed from the branch above its nearest leaf whose arrival at SS, with that buffer and the partition's insertion delay from its timing view, comes nearest the mean arrival at the top's registers. The tree keeps its buffers off the partitions.
+
 Routing
 -------
 
-Global routing uses M2 to M6 in the partitions and M2 to M7 at the top, with a quarter of each layer kept free for the detailed router. The clock nets lose the tree builder's double-spacing rule first, because incremental routing during repair failed on them with a usage underflow (GRT-0229). Slew and capacitance, then setup and hold, are repaired on the global routes, with the routes updated incrementally. Detailed routing then runs until no violation is left, and every gap in the rows is filled with decap and filler cells of the neighbors' threshold flavor. ASAP7 states no antenna rules, so none are repaired.
+Global routing uses M2 to M6 in the partitions and M2 to M7 at the top, with a quarter of each layer kept free for the detailed router. The clock nets lose the tree builder's double-spacing rule first, because incremental routing during repair failed on them with a usage underflow (GRT-0229). Slew and capacitance, then setup and hold, are repaired on the global routes, with the routes updated incrementally. The top routes its clock on M5 to M7, since its branches to the partitions are long and arrivals moved by up to 300 ps on the lower layers. Its global routing stage (``flow/dir_slice/groute.tcl``) repairs nothing yet, because repair there ran for over 40 minutes without finishing on the first top (``runs/10_top_routed.rst``). Detailed routing then runs until no violation is left, and every gap in the rows is filled with decap and filler cells of the neighbors' threshold flavor. ASAP7 states no antenna rules, so none are repaired.
 
 The GDS is the routed DEF streamed by KLayout with the cells' layouts, and at the top with the partitions' GDS merged in. The register files have no layout in the kit, so their cells stay empty.
 
@@ -112,3 +114,10 @@ Checks
 The place stage stops on an unconstrained endpoint or unclocked register (``check_setup``), a macro outside the core, off the grid, overlapping or in an orientation other than R0 or MY, and an unconnected supply pin or grid shape. ``scripts/run_stage.sh`` fails any stage whose constraints name an object that does not exist.
 
 ``scripts/check_floorplan.tcl`` holds a placed level and its settings to the floorplan and scan targets: 54% starting utilization in the partitions, the halos and pin channels, the pin edges, layers and bit order, the top's channel order, macro orientation, the routing layers (M6 in the partitions, M7 at the top), channels between partitions of at most 12 um, and chains of at most 400 flops from each ``scan_in`` to its own ``scan_out`` with no crossing into a partition. ``make check-floorplan-faults`` plants one fault of each kind in the placed bank (``tests/cases/floorplan_faults.tcl``) and passes only if the checker reports every one.
+
+Flat timing and the IR sum
+--------------------------
+
+``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 30 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails.
+
+``make ir-sum`` adds the worst static drop of the top and the worst of the partitions from their sign-off runs and holds the sum to 3%. ``make ir-sum-bad`` feeds it reports that add up to 3.1% (``tests/cases/ir_sum_bad/``).

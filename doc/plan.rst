@@ -485,38 +485,38 @@ Chains hold at most 400 flops, and none crosses a partition edge except through 
 Floorplan
 ---------
 
-Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The placed counts are from the placement runs 08, 09 and 11 of ``runs/runs.csv`` at 40 tracker entries, with taps left out.
+Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The counts are from the routed databases of runs 14, 15 and 18 of ``runs/runs.csv`` at 32 tracker entries, with fill, decap and taps left out. They include the clock tree and the buffers that repair added.
 
 .. list-table::
    :header-rows: 1
 
    * - block
      - cells planned first
-     - cells placed
+     - cells routed
      - flops
-     - core or die (um)
+     - die (um)
    * - ``dir_bank``
      - 21,000
-     - 8,532 each
+     - 8,879 each
      - 919
      - 79.5 x 79.7
    * - ``dir_tracker``
      - 22,000
-     - 67,113
-     - 6,204
-     - 88.7 x 175.2
+     - 57,851
+     - 5,397
+     - 82.9 x 163.6
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 24,614
+     - 28,349
      - 4,704
-     - die 275.2 x 203.9
+     - 275.2 x 203.9
    * - slice
      - 116,000
-     - 125,850
+     - 121,716
      -
      -
 
-The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds three times the plan: its 40 entries with their address compares, snoop vectors and follower links take 6,204 flops and the hold and select multiplexers around them. The top's queues and input buffers take 4,704 flops. At 32 tracker entries the slice would come to about 117,000 cells, by scaling the tracker with its flop count, which is nearer the 116,000 of the requirements. That setting has not been built yet.
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,397 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,704 flops. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 121,716 routed cells, 5% over the planned 116,000, and no setting in the allowed range comes nearer.
 
 The first sizing, kept for reference:
 

@@ -127,11 +127,11 @@ abstract-$(1): build/$(1)/abstract/$(1).lef
 endef
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_abstract,$(level))))
 
-# Layout pictures of the placed levels
+# Layout pictures of the routed levels
 define flow_image
-runs/$(1).png: build/$(1)/place.odb flow/stages/image.tcl scripts/layout_image.py
+runs/$(1).png: build/$(1)/route.odb flow/stages/image.tcl scripts/layout_image.py
 	@THREADS=1 scripts/run_stage.sh $(1) image flow/stages/image.tcl
-	@klayout -zz -rd def_file=build/$(1)/place.def -rd lefs="$$$$(cat build/$(1)/place_lefs.txt)" \
+	@klayout -zz -rd def_file=build/$(1)/image.def -rd lefs="$$$$(cat build/$(1)/place_lefs.txt)" \
 	    -rd png=$$@ -rd width=$(2) -rd height=$(3) -r scripts/layout_image.py
 
 .PHONY: image-$(1)

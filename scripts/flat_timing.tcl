@@ -22,7 +22,6 @@ foreach level {dir_bank dir_tracker dir_slice} {
 }
 
 # Cells at this corner, and the register files' typical views
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach vt {L R SL} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_${date}.lib*]
@@ -86,7 +85,8 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
         set net [get_nets -quiet $partition/$port]
         if {$net eq ""} continue
         set direction [get_property $pin direction]
-        foreach leaf [get_pins -quiet -of_objects $net -leaf] {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+            if {[get_property $leaf is_hierarchical]} continue
             set leaf_direction [get_property $leaf direction]
             if {$direction eq "input" && $leaf_direction eq "input"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]

@@ -58,10 +58,11 @@ def feed_points(die, stripes):
                 if not under:
                     reach = [s for s in stripes[name] if s[1] <= y <= s[2]]
                     under = [min(reach, key=lambda s: abs(s[0] - x))]
-                for stripe_x, _, _ in under:
+                for stripe_x, stripe_low, stripe_high in under:
                     for k in range(4):
                         along = y - 1.5 * STEP_UM + k * STEP_UM
-                        found.append((round(stripe_x, 3), round(along, 3)))
+                        if stripe_low <= along <= stripe_high:
+                            found.append((round(stripe_x, 3), round(along, 3)))
                 x += PITCH_UM
             y += PITCH_UM
         points[name] = sorted(set(found))

@@ -1,4 +1,4 @@
-include = "signoff/dir_slice.limits.toml"
+include = ["signoff/dir_slice.limits.toml", "signoff/dir_slice.power.toml"]
 design = "design.json"
 
 [files]
@@ -13,6 +13,27 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Reserved flit bits
+[[allow]]
+what = "constant_output"
+names = ["mreq_flit[59]", "mreq_flit[60]", "mreq_flit[61]", "mreq_flit[62]", "mreq_flit[63]", "snp_flit[69]", "snp_flit[70]", "snp_flit[71]"]
+reason = "these bits of a memory request and of a snoop are reserved as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["hreq_flit[64]", "hreq_flit[65]", "hreq_flit[66]", "hreq_flit[67]", "hreq_flit[68]", "hreq_flit[69]", "hreq_flit[70]", "hreq_flit[71]", "hreq_flit[72]", "hreq_flit[73]", "hreq_flit[74]", "hreq_flit[75]", "hreq_flit[76]", "hreq_flit[77]", "hreq_flit[78]", "hreq_flit[79]"]
+reason = "a host request's attribute bits above the S flag are reserved, and a configuration packet's data ends at bit 63"
+
+[[allow]]
+what = "unread_input"
+names = ["dreq_flit[57]", "dreq_flit[58]", "dreq_flit[59]", "dreq_flit[60]", "dreq_flit[61]", "dreq_flit[62]", "dreq_flit[63]", "dreq_flit[64]", "dreq_flit[65]", "dreq_flit[66]", "dreq_flit[67]", "dreq_flit[68]", "dreq_flit[69]", "dreq_flit[70]", "dreq_flit[71]", "dreq_flit[72]", "dreq_flit[73]", "dreq_flit[74]", "dreq_flit[75]", "dreq_flit[76]", "dreq_flit[77]", "dreq_flit[78]", "dreq_flit[79]"]
+reason = "a device request's attribute bits above the S flag are reserved, and configuration packets come only on the host channel"
+
+[[allow]]
+what = "unread_input"
+names = ["srsp_flit[15]", "srsp_flit[16]", "srsp_flit[17]", "srsp_flit[18]", "srsp_flit[19]", "srsp_flit[20]", "srsp_flit[21]", "srsp_flit[22]", "srsp_flit[23]", "srsp_flit[24]", "srsp_flit[25]", "srsp_flit[26]", "srsp_flit[27]", "srsp_flit[28]", "srsp_flit[29]", "srsp_flit[30]", "srsp_flit[31]", "srsp_flit[32]", "srsp_flit[33]", "srsp_flit[34]", "srsp_flit[35]", "srsp_flit[36]", "srsp_flit[37]", "srsp_flit[38]", "srsp_flit[39]"]
+reason = "a snoop response's bits above its tracker tag are reserved"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,7 +1,8 @@
-# Top global routing, with repair of slew and hold on its parasitics. Setup is not repaired
-# here: the top's cells spread into the channels and the region above the tracker, so paths
-# between them miss by hundreds of ps after routing, and repair ran for over half an hour
-# without reaching them. That is a placement problem, and it is listed as one.
+# Top global routing. Nothing is repaired here yet: the top's cells spread into the channels
+# and the region above the tracker, so paths between them miss by hundreds of ps after
+# routing, and repair of setup, and then of hold alone, each ran for over 40 minutes without
+# finishing. Slew and hold were repaired at the tree. That is a placement problem, and it is
+# listed as one.
 source flow/stages/level.tcl
 read_db $build/cts.odb
 source flow/stages/setup.tcl
@@ -10,25 +11,13 @@ set ::env(SIGNOFF_MODE) flow
 set ::clock_tree_built 1
 read_sdc flow/$level/$level.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+# The tree was built for M5's resistance and its branches to the partitions are long, so the
+# clock routes on M5 to M7. On the lower layers its arrivals moved by up to 300 ps, and hold
+# repair after global routing had not ended after half an hour.
+set_routing_layers -signal $min_layer-$max_layer -clock M5-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 foreach {layer adjustment} [expr {[info exists layer_adjustments] ? $layer_adjustments : {}}] {
     set_global_routing_layer_adjustment $layer $adjustment
-}
-
-proc route_incremental {build name body} {
-    global_route -start_incremental
-    uplevel 1 $body
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_$name.rpt
-}
-
-# The tree's double-spacing rule on its upper nets makes incremental routing in the repairs
-# below fail with a usage underflow (GRT-0229), so the clock routes at normal spacing.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
 }
 
 global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100
@@ -36,15 +25,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $build/reports/groute_before_repair.rpt
 report_worst_slack -min -digits 1 >> $build/reports/groute_before_repair.rpt
 
-route_incremental $build repair_design {
-    repair_design -slew_margin 10 -cap_margin 10
-}
-estimate_parasitics -global_routing
-# Incremental routing after timing repair failed on the tracker with a usage underflow
-# (GRT-0228), so the design is routed again in full after this repair.
-repair_timing -hold -hold_margin [expr {$hold_margin - 5}] -allow_setup_violations
-detailed_placement
-global_route -congestion_report_file $build/reports/congestion_repair_timing.rpt -congestion_iterations 100
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

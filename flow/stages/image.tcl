@@ -1,7 +1,7 @@
-# DEF and LEF list of the placed level, for the layout picture
+# DEF and LEF list of the routed level, for the layout picture
 source flow/stages/level.tcl
-read_db $build/place.odb
-write_def $build/place.def
+read_db $build/route.odb
+write_def $build/image.def
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -2,7 +2,7 @@
 
 Newquay-DIR is one slice of an SoC's host-device coherence directory: the home agent for the lines that the mesh hashes to it, tracking the MESI state of every copy that eight host core clusters and eight accelerator clusters hold. It holds no line data. It answers requests with snoops, completions and memory requests over six credit channels to the mesh stop. The slice is built in ASAP7 at 850 MHz as two levels: four `dir_bank` partitions (128 sets by 4 ways for each home, eight 128x64 register files each), one `dir_tracker` partition (32 transactions, two 64x64 register files) and the top `dir_slice`, with memory BIST over all 34 macros and scan.
 
-![dir_slice placed](runs/dir_slice.png)
+![dir_slice routed](runs/dir_slice.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the protocol decisions in [doc/protocol.rst](doc/protocol.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
@@ -12,20 +12,20 @@ The design is **not signed off**. `dir_bank` passes its full sign-off run. `dir_
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +6.6 ps; `dir_tracker` -71.7 ps in `func` and `bist` (790 endpoints); `dir_slice` -531.5 ps after global routing | runs 15, 14, 18 |
-| hold at FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +9.3 ps; `dir_slice` -83.8 ps after global routing | runs 15, 14, 18 |
-| sign-off | `signoff run` passes at every level | `dir_bank` SIGNOFF PASS; `dir_tracker` fails slack, ir and one port buffer; `dir_slice` see runs/10 | `build/signoff/LEVEL`, commit fffda47 and later |
+| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +6.6 ps; `dir_tracker` -71.7 ps in `func` and `bist` (790 endpoints); `dir_slice` -669 ps | runs 15, 14, 18 |
+| hold at FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +9.3 ps; `dir_slice` -48 ps at SS and -66 ps at TT | runs 15, 14, 18 |
+| sign-off | `signoff run` passes at every level | `dir_bank` SIGNOFF PASS; `dir_tracker` fails slack, ir and one port buffer; `dir_slice` fails electrical, slack, crossings, clocks, ir and lvs | runs 15, 14, 18 |
 | throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
 | BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one, on the RTL and on the bank and tracker netlists | same, and gatesim of both partitions |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels (bank 27 and 16, tracker 26 and 17, slice 27 and 15 caught) | `build/signoff/h_*` |
-| SLVT share | at most 32% of cells | `dir_bank` 20.5%, `dir_tracker` 18.8% (placed) | runs 08, 14 |
+| SLVT share | at most 32% of cells | routed: `dir_bank` 24.0%, `dir_tracker` 18.7%, top 10.6% | runs 15, 14, 18 |
 | starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | runs 08, 14 |
 | channels between partitions | at most 12 um | 11.66 um beside the tracker | run 11 |
 | scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 338 in 16 chains, top 392 in twelve | runs 08, 14, 11 |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.541% (over its share) | runs 15, 14 |
-| flat timing in all three modes with extracted parasitics | closes | see runs/10 | |
-| cells | about 116,000 placed | see doc/plan.rst | |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.541% (over its share), top VSS 12.9% | runs 15, 14, 18 |
+| flat timing in all three modes with extracted parasitics | closes | `func` and `bist`: setup -724.2 ps at SS, hold -78.3 ps at FF; `shift`: hold -78.3 ps | `make flat-timing` on run 18 |
+| cells | about 116,000 placed | 121,716 routed, fill and taps left out: `dir_bank` 8,879 each, `dir_tracker` 57,851, top 28,349 | runs 15, 14, 18 |
 
 ## Status
 
@@ -35,7 +35,7 @@ Open items:
 
 * `dir_tracker` misses setup by 71.7 ps at SS on the path from a registered response tag through the ack decode to the transaction table's vectors, where an INVx1 drives 17 fF after routing. Its static drop is 0.541% at the host payload register file against its 0.5% share. `scan_out[7]` has no port buffer. There is no repair after detailed routing yet.
 * The top's own cells spread into the channels and the region above the tracker, so paths between them miss setup by over 500 ps after global routing, and the top's tree has about 260 ps of skew between its own registers. Repair after global routing ran for over 40 minutes without finishing, so the top is routed without it. Its placement needs regions, and its tree a design of its own.
-* Flat timing across the levels and the IR sum are written (`make flat-timing`, `make ir-sum`) and have been run only as far as runs/10 says.
+* Flat timing fails in every mode (`make flat-timing` on run 18), mostly on the top's own paths and on partitions clocked up to 137 ps after the top's registers. The top's VSS drop is 12.9% in the south strip, its mirrored banks are misplaced in the GDS, and the partitions' constant outputs show up as asynchronous crossings.
 * The tracker reads none of `req_attr`, `rs_grant`, `rs_bias`, `rs_state` or the low bit of `vic_state`, and the bank drives `rs_snoop_op[3:2]` from tie cells. Sign-off allows them with reasons; they are candidates for the last RTL changes before freeze.
 * Misses stand in `signoff/pending` with their figures.
 
