@@ -23,7 +23,7 @@ The design is **not signed off**. `dir_bank` passes its full sign-off run. `dir_
 | starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | runs 08, 14 |
 | channels between partitions | at most 12 um | 11.66 um beside the tracker | run 11 |
 | scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 338 in 16 chains, top 392 in twelve | runs 08, 14, 11 |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.541% (over its share), top VSS 12.9% | runs 15, 14, 18 |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.541% (over its share), top 9.12% on VDD and 12.87% on VSS | runs 15, 14, 18 |
 | flat timing in all three modes with extracted parasitics | closes | `func` and `bist`: setup -724.2 ps at SS, hold -78.3 ps at FF; `shift`: hold -78.3 ps | `make flat-timing` on run 18 |
 | cells | about 116,000 placed | 121,716 routed, fill and taps left out: `dir_bank` 8,879 each, `dir_tracker` 57,851, top 28,349 | runs 15, 14, 18 |
 
@@ -35,7 +35,7 @@ Open items:
 
 * `dir_tracker` misses setup by 71.7 ps at SS on the path from a registered response tag through the ack decode to the transaction table's vectors, where an INVx1 drives 17 fF after routing. Its static drop is 0.541% at the host payload register file against its 0.5% share. `scan_out[7]` has no port buffer. There is no repair after detailed routing yet.
 * The top's own cells spread into the channels and the region above the tracker, so paths between them miss setup by over 500 ps after global routing, and the top's tree has about 260 ps of skew between its own registers. Repair after global routing ran for over 40 minutes without finishing, so the top is routed without it. Its placement needs regions, and its tree a design of its own.
-* Flat timing fails in every mode (`make flat-timing` on run 18), mostly on the top's own paths and on partitions clocked up to 137 ps after the top's registers. The top's VSS drop is 12.9% in the south strip, its mirrored banks are misplaced in the GDS, and the partitions' constant outputs show up as asynchronous crossings.
+* Flat timing fails in every mode (`make flat-timing` on run 18), mostly on the top's own paths and on partitions clocked up to 137 ps after the top's registers. The top's drop is 9.12% on VDD and 12.87% on VSS, its mirrored banks are misplaced in the GDS, and the partitions' constant outputs show up as asynchronous crossings.
 * The tracker reads none of `req_attr`, `rs_grant`, `rs_bias`, `rs_state` or the low bit of `vic_state`, and the bank drives `rs_snoop_op[3:2]` from tie cells. Sign-off allows them with reasons; they are candidates for the last RTL changes before freeze.
 * Misses stand in `signoff/pending` with their figures.
 
