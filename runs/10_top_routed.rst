@@ -64,7 +64,7 @@ Sign-off
    PASS  lock design placement grid size structure macros equiv bench parasitics corners
          coverage routing gatesim exceptions constrained power sdc mutants rtl goals
 
-The crossings are the partitions' constant outputs (configuration read data above bit 15, reserved flit bits). Their timing views have no arc to them, so sign-off takes them as asynchronous inputs of the top's registers. The feed points were generated four per bump along the straps under the pad, and the lowest ones fell below the ends of the M9 straps. With them kept on the straps, ``signoff run signoff/dir_slice.toml --only ir`` (``build/signoff/top_ir``) gives 9.12% on VDD at bank 3 and 12.87% on VSS in the south strip, so the top's grid, or its joints to the partitions' M6 pins, carries the current far worse than planned. The mirrored banks land elsewhere in the GDS than in the database, which points at the bank GDS's origin against its LEF outline when it is flipped. The RTL check passed. DRC fails 49 of 51 items, nearly all where the misplaced mirrored banks overlap the top's cells in the east channel (ACTIVE.S.2A, 950 markers near x = 180 um). ``levels`` fails because the tracker has not passed, and ``record`` because the top has no row in ``runs/signoff.csv`` yet. The verdict: ``SIGNOFF FAIL dir_slice (not signed off): 21 passed; failed: crossings, ir, drc, lvs, slack, clocks, electrical, levels, record``.
+The crossings are the partitions' constant outputs (configuration read data above bit 15, reserved flit bits). Their timing views have no arc to them, so sign-off takes them as asynchronous inputs of the top's registers. The feed points were generated four per bump along the straps under the pad, and the lowest ones fell below the ends of the M9 straps. With them kept on the straps, ``signoff run signoff/dir_slice.toml --only ir`` (``build/signoff/top_ir``) gives 9.12% on VDD at bank 3 and 12.87% on VSS in the south strip, so the top's grid, or its joints to the partitions' M6 pins, carries the current far worse than planned. The mirrored banks (MY, origin at 187.92 um) are flipped about their origin in the GDS rather than within their outline, so their shapes land a bank width west of their place, over the east channel. The RTL check passed. DRC fails 49 of 51 items, nearly all where the misplaced mirrored banks overlap the top's cells in the east channel (ACTIVE.S.2A, 950 markers near x = 180 um). ``levels`` fails because the tracker has not passed, and ``record`` because the top has no row in ``runs/signoff.csv`` yet. The verdict: ``SIGNOFF FAIL dir_slice (not signed off): 21 passed; failed: crossings, ir, drc, lvs, slack, clocks, electrical, levels, record``.
 
 Flat timing
 -----------
