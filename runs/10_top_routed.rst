@@ -54,7 +54,7 @@ Sign-off
 
    FAIL  electrical   570 pins over the 0.2 ns slew limit at SS, worst u_bank1/cfg_wdata[16] 1.491 ns
    FAIL  slack        setup -0.669 ns at SS, u_bank0/cfg_rdata[7] to u_cfg_decoder.reply_flit[23];
-                      hold -0.048 ns at SS, -0.066 ns at TT
+                      hold -0.048 ns at SS, -0.066 ns at TT, -0.076 ns at FF
    FAIL  crossings    100 crossings from partition outputs that their views leave without arcs
    FAIL  clocks       port_skew 0.130 ns at SS (at most 0.0588), 153 of 370 port registers over
    FAIL  ir           VDD: a feed point lies on no wire of VDD; VSS 12.868 % at (139.4, 25.4)

@@ -16,4 +16,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 15,dir_bank,route,+6.6,0,+10.3,0,0,5992 core,"record 08: SIGNOFF PASS on commit 54c9d22 (signoff --record); IR 0.393%"
 16,dir_slice,global route,-704.6,,-197.9,0,not routed,,"record 10: trial on the tracker's tree-stage view; repair after global routing stopped by hand after 30 minutes"
 17,dir_slice,global route,-548.9,,-79.5,0,not routed,,"record 10: clock on M5 to M7; repair of hold alone after global routing stopped by hand after 40 minutes"
-18,dir_slice,route,-669,-16520,-48.2,0,0,56110 core,"record 10: routed without repair after global routing; sign-off fails electrical, slack, crossings, clocks, ir and lvs; flat func SS setup -724.2, hold -48.2"
+18,dir_slice,route,-669,-16520,-75.7,0,0,50490 core,"record 10: routed without repair after global routing; sign-off fails electrical, slack, crossings, clocks, ir and lvs; flat func SS setup -724.2, hold -48.2"

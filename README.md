@@ -13,7 +13,7 @@ The design is **not signed off**. `dir_bank` passes its full sign-off run. `dir_
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +6.6 ps; `dir_tracker` -71.7 ps in `func` and `bist` (790 endpoints); `dir_slice` -669 ps | runs 15, 14, 18 |
-| hold at FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +9.3 ps; `dir_slice` -48 ps at SS and -66 ps at TT | runs 15, 14, 18 |
+| hold at FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +9.3 ps; `dir_slice` -75.7 ps (-48 ps at SS) | runs 15, 14, 18 |
 | sign-off | `signoff run` passes at every level | `dir_bank` SIGNOFF PASS; `dir_tracker` fails slack, ir and one port buffer; `dir_slice` fails electrical, slack, crossings, clocks, ir, drc, lvs and levels | runs 15, 14, 18 |
 | throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
