@@ -81,4 +81,14 @@ set above [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [ex
     [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]]
 $above setSoft
 
+# The soft blockage did not keep every register out: in run 24 the global placer left one in
+# the 6.75 um gap between banks 0 and 2, 80 um from its clock leaf in the strip, and its clock
+# slew broke the limit. No cell needs the gaps between stacked banks or the halo above them,
+# since the channel repeaters run down the channels and along the band above the tracker, so
+# each bank column above the strip gets a hard blockage from the strip to the core's top.
+foreach {west east} [list $west_x [expr {$west_x + $bank_width}] $east_x [expr {$east_x + $bank_width}]] {
+    odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($strip_top * $dbu)}] \
+        [expr {round($east * $dbu)}] [expr {round($core_top * $dbu)}]
+}
+
 write_db $build/floorplan.odb
