@@ -66,6 +66,47 @@ place_macro -macro_name u_bank3 -location [list $east_x [expr {$strip_top + $ban
 puts [format "die %.2f x %.2f um, strip %.2f um, top cells %.1f um2" $die_width $die_height \
     [expr {$strip_top - $core_margin}] $cell_area]
 
+# No rows in the bank columns above the strip. In run 24 the global placer left one register
+# in the 6.75 um gap between banks 0 and 2 despite the soft blockage below, 80 um from its
+# clock leaf in the strip, and its clock slew broke the limit. A hard blockage there instead
+# failed the legality check on the taps that stood under it. No cell needs
+# the gaps between stacked banks or the halo above them, since the channel repeaters run down
+# the channels and along the band above the tracker. Sites without a row are closed to the
+# global and the detailed placer alike, and the taps then leave the columns out too.
+set dbu [$block getDbUnitsPerMicron]
+set columns [list $west_x [expr {$west_x + $bank_width}] $east_x [expr {$east_x + $bank_width}]]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($strip_top * $dbu)} continue
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set pieces {}
+    set start [$box xMin]
+    foreach {west east} $columns {
+        set west [expr {round($west * $dbu)}]
+        set east [expr {round($east * $dbu)}]
+        lappend pieces $start [expr {$start + ($west - $start) / $spacing * $spacing}]
+        set start [expr {$start + (($east - $start + $spacing - 1) / $spacing) * $spacing}]
+    }
+    lappend pieces $start [$box xMax]
+    set name [$row getName]
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach {from to} $pieces {
+        set sites [expr {($to - $from) / $spacing}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$part $site $from $y $orient $direction $sites $spacing
+            incr part
+        }
+    }
+    incr cut
+}
+puts "rows cut out of the bank columns: $cut"
+
 # Rows and taps around the partitions
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $partition_halo -halo_width_y $partition_halo
@@ -76,19 +117,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # blockage over everything above the strip keeps the global placer out, while buffers that
 # repair adds later may still be legalized in the channels.
 set core_top [expr {$core_margin + $core_height}]
-set dbu [$block getDbUnitsPerMicron]
 set above [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [expr {round($strip_top * $dbu)}] \
     [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]]
 $above setSoft
-
-# The soft blockage did not keep every register out: in run 24 the global placer left one in
-# the 6.75 um gap between banks 0 and 2, 80 um from its clock leaf in the strip, and its clock
-# slew broke the limit. No cell needs the gaps between stacked banks or the halo above them,
-# since the channel repeaters run down the channels and along the band above the tracker, so
-# each bank column above the strip gets a hard blockage from the strip to the core's top.
-foreach {west east} [list $west_x [expr {$west_x + $bank_width}] $east_x [expr {$east_x + $bank_width}]] {
-    odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($strip_top * $dbu)}] \
-        [expr {round($east * $dbu)}] [expr {round($core_top * $dbu)}]
-}
 
 write_db $build/floorplan.odb
