@@ -1,7 +1,7 @@
 Rebudget history
 ----------------
 
-The partitions started with 70% of the period outside an input, 75% outside an output, and 0 ps as the earliest input. Three changes to those budgets are on record, each made after a run that missed.
+The partitions started with 70% of the period outside an input, 75% outside an output, and 0 ps as the earliest input. Four changes to those budgets are on record, each made after a run that missed.
 
 .. list-table::
    :header-rows: 1
@@ -22,5 +22,9 @@ The partitions started with 70% of the period outside an input, 75% outside an o
      - The victim inputs fan out to all sixteen evict slots, whose flops sit 36 ps ahead of the mean clock arrival. They missed by 35.3 ps after the clock tree and 27.4 ps after global routing in run 13. Every tracker output comes from a flop, so 5% of the period moved from the outputs to the inputs.
      - runs 13 and 14, record 07
      - 2796b5a
+   * - The earliest input of both partitions moves from 30 ps back to 0 ps after the mean clock arrival.
+     - Flat timing of run 24 at FF: a bank's result or victim reached the tracker 5.4 ps after the tracker's mean clock arrival (the banks' registers were clocked up to 17 ps before the tracker's, and the path from a bank's clock to the tracker's pin took 22 ps), a lookup reached bank 0 at 22.4 ps, and in ``shift`` an input of bank 2 arrived at 16.7 ps at SS. On the routed run 24 partitions at FF, an earliest input of -10 ps on the tracker's result and victim inputs and on the bank's lookup inputs failed hold at 245 tracker and 116 bank endpoints, by up to 26.2 and 18.9 ps, and each of them had at least 181 ps (tracker) and 135 ps (bank) of setup slack at FF, so the hold buffers that 0 ps asks for fit on the setup side, unlike run 15's.
+     - run 24, record 12; checked on run 24's routed partitions by a timing query outside make
+     - the commit that follows 1cceccf
 
-No SDC has changed since 2796b5a. Flat timing has measured the budgets twice since then. In run 18 (record 10) the late side held everywhere but one tracker output (0.8 ps), and the tracker's earliest input missed by 110.1 ps at SS in ``func``. In run 21 (record 11) the tracker's registers were clocked 64 ps after the top's at SS, which fails the tracker's earliest input budget and hold from bank 2 into the tracker at FF. Neither run changed a budget.
+From 2796b5a to run 24 no SDC changed, and flat timing measured the budgets three times. In run 18 (record 10) the late side held everywhere but one tracker output (0.8 ps), and the tracker's earliest input missed by 110.1 ps at SS in ``func``. In run 21 (record 11) the tracker's registers were clocked 64 ps after the top's at SS, which fails the tracker's earliest input budget and hold from bank 2 into the tracker at FF. Neither run changed a budget. Run 24 (record 12), with the feeds sized from the measured insertion, gave the misses that the fourth change answers.

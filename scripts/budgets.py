@@ -591,7 +591,10 @@ def budget_text(constraints):
         f"{picoseconds(period - tracker.budget('output_max'))} ps and must reach the bank by "
         f"{picoseconds(bank.budget('input_max'))} ps, which gives the top {picoseconds(tracker_to_bank)} ps. "
         f"The earliest input is budgeted at {picoseconds(bank.budget('input_min'))} ps after the mean clock "
-        f"arrival in both partitions, because every partition input is launched by a flop in a peer or in the top.",
+        f"arrival in both partitions: every partition input is launched by a flop in a peer or in the top, whose "
+        f"clock may lead the receiver's by the spread of the partition feeds (17 ps from the banks to the tracker "
+        f"at FF in run 24), and whose clock-to-output at FF is about as short (22 ps from a bank's clock to the "
+        f"tracker's pin in run 24).",
         "",
     ]
 

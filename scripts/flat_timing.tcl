@@ -53,12 +53,12 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 
 # Each partition's budgets, against the mean clock arrival at its own registers: the latest
-# input (70% of the period in a bank, 65% in the tracker), the earliest input (30 ps) and the
+# input (70% of the period in a bank, 65% in the tracker), the earliest input (0 ps) and the
 # latest output (25% of the period in a bank, 20% in the tracker)
 proc budgets {partition period} {
     set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
     lassign $shares input output
-    return [dict create input_max [expr {$input * $period}] input_min 30.0 output_max [expr {$output * $period}]]
+    return [dict create input_max [expr {$input * $period}] input_min 0.0 output_max [expr {$output * $period}]]
 }
 set latencies [dict get [::clock_arrival::latencies] clk]
 set failures 0

@@ -54,9 +54,12 @@ set outputs [all_outputs]
 # The tracker's inputs keep 35% of the period inside, because the victim inputs fan out
 # to every evict slot. Its outputs come from flops and need only 20%.
 set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
-# The earliest input comes from a flop in a peer or the top, so it arrives at least a
-# clock-to-output after the mean clock arrival. Flat timing holds the top to that.
-set_input_delay {*}$outside -min 30 $inputs
+# The earliest input may change at the mean clock arrival itself. It comes from a flop in a
+# peer or in the top, whose clock may lead this partition's by the spread of the feeds, and
+# in run 24's flat timing at FF a bank's result reached the tracker 22 ps after the bank's
+# clock, which led the tracker's by 17 ps. At 30 ps, the budget of runs 15 to 24, flat timing
+# missed it by up to 24.6 ps.
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.80 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 if {$mode eq "flow"} {
