@@ -9,6 +9,24 @@ read_sdc flow/$level/$level.sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
 
+# The tree below serves the strip, so every register of the top must stand in it. The global
+# placer moves a register whose one load is a partition pin far up a channel next to that pin,
+# and no blockage kept it out: in run 24 cfg_valid[3] of the configuration decoder stood
+# between banks 0 and 2, 80 um from its clock leaf, and with the bank columns closed the next
+# placement put it 100 um up the west channel. Such a register moves straight down to the
+# strip's top row, and its long output net is repaired and repeated at global routing.
+set strip_top [[[$block findInst u_tracker] getBBox] yMin]
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $strip_top} continue
+    $inst setLocation [$box xMin] [expr {$strip_top - [$master getHeight]}]
+    incr moved
+}
+puts "registers moved into the strip: $moved"
+
 # Scan ports that the stitch joined straight to a flop get a buffer at the pin, as every
 # other port has. An output's buffer drives the port alone, so the flop's other loads keep
 # their timing. The port keeps its net, whose name the netlist gives to the port, and the
