@@ -24,6 +24,22 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# No M7 along the east and west edges of the partitions, 0.6 um deep, which covers their pins'
+# 0.5 um stubs, so that their M6 pins are reached on M6 from the channel. In run 24 the router
+# reached bank 2's bist_addr[4] from above instead, by an M7 wire over the bank's edge, and the
+# only way onto that wire was an M6 jog into the bank's obstruction, which shorted to the pin
+# lk_sharers[13]. Routed again alone, the net took the same way. Four nets of run 24 had an
+# M7 via inside these bands.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set edge_band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]
+    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]
+}
+
 global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $build/reports/groute_before_repair.rpt
