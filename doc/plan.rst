@@ -566,7 +566,7 @@ The built floorplan comes from ``flow/dir_slice/floorplan.tcl`` and the abstract
      - 268.70 x 194.67
      - two banks, the tracker and two channels across, the strip and two bank pitches up, 2.16 um margins
 
-The die is 52,310 um2. The top's cells need only 6.5 um of strip at 54%, and the strip is 23.76 um so that the partitions sit on the stacking grid. It holds the ingress on the west, where the request pins are, the egress on the east, where the output pins are, and dispatch, the configuration decoder and the BIST sequencer between them. A soft blockage keeps the global placer out of everything above the strip. The channels and the band above the tracker carry only wires, buffers that repair adds and the channel repeaters described below. A register left there could reach the rest of the top only down a channel or over a partition on M7.
+The die is 52,310 um2. The top's cells need only 6.5 um of strip at 54%, and the strip is 23.76 um so that the partitions sit on the stacking grid. It holds the ingress on the west, where the request pins are, the egress on the east, where the output pins are, and dispatch, the configuration decoder and the BIST sequencer between them. A soft blockage keeps most of the global placer's cells out of everything above the strip. The bank columns above the strip have no rows at all, so no cell stands in the 6.75 um gaps between stacked banks or in the halo above them: in run 24 the global placer left a configuration register in the gap between banks 0 and 2, 80 um from its clock leaf. The channels and the band above the tracker carry only wires, buffers that repair adds and the channel repeaters described below. A register is never left there: the global placer moves a register whose one load is a far partition pin up the channel next to that pin, so the top's clock-tree stage first moves every register above the strip straight down to the strip's top row, and repair and the channel repeaters then serve its long output net. The partitions' M6 pins face the channels and are reached on M6: the top has no M7 in a band 0.6 um deep along each partition's east and west edges, which covers the pins' 0.5 um stubs. In run 24 the router reached one pin from an M7 wire over the bank's edge instead, and the only way onto that wire was an M6 jog into the bank, which shorted to the neighbouring pin.
 
 Nets between the strip and a far partition pin, or a north-edge pin, run 100 to 200 um down a channel or over the tracker, where no buffer can stand. After repair at global routing, every net with a load more than 80 um away (50 um for a port) on a path that avoids the partitions gets a chain of BUFx4f repeaters on that path, at most 45 um apart. The path runs along the band above the tracker, down the nearer channel and along the strip, and nets between the two channels meet in the strip. The repeaters are placed, then fixed and marked do-not-touch, so that later repair and legalization leave them alone. The count of each run is in its global routing log.
 
