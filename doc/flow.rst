@@ -68,7 +68,7 @@ Partition budgets
 
 A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The tracker's victim inputs fan out to all sixteen evict slots, and at 70% they missed by 27 ps after global routing. Every tracker output comes from a flop, so the tracker's budget moves 5% of the period from its outputs to its inputs (65% outside an input, 412 ps inside, and 80% outside an output, 235 ps inside). A bank-to-tracker path then has 294 + 412 ps inside the blocks, and the 12 um channel between them needs far less than the remaining 435 ps.
 
-The earliest input is budgeted at 30 ps after the mean arrival, since every partition input comes from a flop in a peer or in the top and arrives at least a clock-to-output later. Without it, each input that reaches a register file pin in the same cycle would need about 60 ps of hold buffers, which the setup side of the same path cannot spare. The flat timing script holds the top to both bounds. The split will be set again from flat timing.
+The earliest input is budgeted at 0 ps after the mean arrival. Every partition input comes from a flop in a peer or in the top, but that flop's clock may lead the receiver's by the spread of the partition feeds, and its clock-to-output at FF is about as short: in run 24's flat timing a bank's result reached the tracker 5.4 ps after the tracker's mean arrival, against the 30 ps that runs 15 to 24 budgeted. The partitions repair hold to the earlier bound, and the flat timing script holds the top to both bounds. ``doc/budgets_history.rst`` lists each change of the split.
 
 Floorplan
 ---------
@@ -122,6 +122,6 @@ The place stage stops on an unconstrained endpoint or unclocked register (``chec
 Flat timing and the IR sum
 --------------------------
 
-``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 30 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails.
+``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 0 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails.
 
 ``make ir-sum`` adds the worst static drop of the top and the worst of the partitions from their sign-off runs and holds the sum to 3%. ``make ir-sum-bad`` feeds it reports that add up to 3.1% (``tests/cases/ir_sum_bad/``).
