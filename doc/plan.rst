@@ -616,7 +616,7 @@ Power grid
 
 Each partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. A macro grid joins the SRAMs' M4 supply pins from M5, with straps twice as wide and twice as dense over the tracker's payload SRAMs as over the banks'. The top joins the partitions' M6 pins with M7 (straps every 2.7 um over the banks, every 10.8 um elsewhere) and carries an M8 and M9 mesh over the whole die (2 um straps every 6 um on M8, 4.4 um straps every 10.8 um on M9). The mesh is fed at points on a regular grid that stand for the SoC's supply bumps. It is not fed over all straps.
 
-The static IR limit of 3% is split between the levels because their drops add. Each partition gets 0.5% and the top gets 2.5%. A partition's straps run at most about 100 um from its pins, while the top's mesh carries the whole slice's current from the bumps. A bank draws about 1.6 W/mm2 from its SRAMs alone (eight macros at 2 mW each over 0.01 mm2), and the tracker's two macros add 3 mW. M9 is thin, and a bump fed at one point drops too much under the banks. Each bump is therefore fed as several points along the straps under its pad. A bank draws about 56 mW in the workload, and the first top grid (M7 every 10.8 um, M8 and M9 of 1.6 um every 25 um) dropped 9% there. The mesh above was sized from trials on that routed top. Its 4.4 um M9 straps break the kit's 2 um width limit (run 21), so M9 is still to be redrawn as narrower straps. Both levels are checked by ``signoff`` and by the project's script that adds the drops.
+The static IR limit of 3% is split between the levels because their drops add. Each partition gets 0.5% and the top gets 2.5%. A partition's straps run at most about 100 um from its pins, while the top's mesh carries the whole slice's current from the bumps. A bank draws about 1.6 W/mm2 from its SRAMs alone (eight macros at 2 mW each over 0.01 mm2), and the tracker's two macros add 3 mW. M9 is thin, and a bump fed at one point drops too much under the banks. Each bump is therefore fed as several points along the straps under its pad. A bank draws about 56 mW in the workload, and the first top grid (M7 every 10.8 um, M8 and M9 of 1.6 um every 25 um) dropped 9% there. The mesh above was sized from trials on that routed top. Its 4.4 um M9 straps broke the kit's 2 um width limit (run 21), and M9 now has 2 um straps every 6 um. With them the top read 1.833% in run 26, with the partitions' power in the same make, and 2.226% summed with the larger partition drop (``make ir-sum``). Both levels are checked by ``signoff`` and by the project's script that adds the drops.
 
 Timing budgets
 --------------

@@ -102,7 +102,7 @@ The top's sign-off run reads 258.7 mW at TT for the slice and a clock latency of
 Still open
 ----------
 
-Two faults of the top's layout, each first seen in run 24, fail three of its checks. A configuration register (``u_cfg_decoder.cfg_valid[3]``) was put by the global placer in the 6.75 um gap between banks 0 and 2, which the soft blockage over everything above the strip does not keep it out of. Its clock leaf stands in the strip 80 um away, so its clock pin sees 81.7 ps of slew at TT and its scan-enable hold misses in shift mode, -36.1 ps in the top's run and -65.4 ps flat. A hard placement blockage over the gaps between stacked banks is the planned fix. The other fault is one M6 wire that the top router ran 0.06 um inside bank 2's outline, where it touches the bank's pin ``lk_sharers[13]``. The likely cause, not yet confirmed in the abstract, is that the bank's bloated obstruction covers its occupied area, which stops short of its outline, so that the top router can use that sliver. An obstruction over each partition's whole outline on M1 to M6, with its pins cut out, is the planned fix.
+Two faults of the top's layout, each first seen in run 24, fail three of its checks. A configuration register (``u_cfg_decoder.cfg_valid[3]``) was put by the global placer in the 6.75 um gap between banks 0 and 2, which the soft blockage over everything above the strip does not keep it out of. Its clock leaf stands in the strip 80 um away, so its clock pin sees 81.7 ps of slew at TT and its scan-enable hold misses in shift mode, -36.1 ps in the top's run and -65.4 ps flat. A hard placement blockage over the gaps between stacked banks is the planned fix. The other fault is one M6 wire that the top router ran 0.06 um inside bank 2's outline, where it touches the bank's pin ``lk_sharers[13]``. The likely cause, not yet confirmed in the abstract, is that the bank's bloated obstruction covers its occupied area, which stops short of its outline, so that the top router can use that sliver. An obstruction over each partition's whole outline on M1 to M6, with its pins cut out, is the planned fix. (Record 13 found this cause wrong: the obstruction reaches the outline, and the short came from an M7 approach over the bank's edge.)
 
 Flat timing at FF finds the tracker's and bank 0's earliest inputs up to 24.6 ps before the 30 ps that their SDCs assume. Flat hold still closes (+2.5 ps), but those budgets must be set again from these figures, which rebuilds the partitions.
 

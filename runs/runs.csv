@@ -24,4 +24,10 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 23,dir_slice,route,+30.9,0,+16.5,0,not checked,50325 core,"record 12: trial outside the build folder on a global-routed tracker abstract; trunk delayed 2 buffers, 1,433 repeaters, 1 pin at 205 ps; eco found repeater names breaking the SPEF and held repeaters blocking swaps"
 24,dir_bank,route,+6.6,0,+10.3,0,0,5992 core,"record 12: make -j3 THREADS=7 signoff on 32af5ad; SIGNOFF PASS (--record)"
 24,dir_tracker,route,+0.8,0,+7.3,0,0,12813 core,"record 12: same make; tracker without its unread inputs, macro straps 0.12 um, 80 threshold swaps; SIGNOFF PASS (--record), IR 0.345%"
-24,dir_slice,route,+12.3,0,-36.1,0,0,50325 core,"record 12: same make; feeds from measured insertion, 1,412 channel repeaters, M9 2 um; SIGNOFF FAIL on clocks, slack and routing (one misplaced register, one M6 short); IR 1.83%, sum 2.23%; flat func/bist SS setup +15.0, FF hold +2.5, shift hold -65.4"
+24,dir_slice,route,+12.3,0,-36.1,0,1 (router),50325 core,"record 12: same make; the router ended with 1 violation, given as 0 here until record 13; feeds from measured insertion, 1,412 channel repeaters, M9 2 um; SIGNOFF FAIL on clocks, slack and routing (one misplaced register, one M6 short); IR 1.83%, sum 2.23%; flat func/bist SS setup +15.0, FF hold +2.5, shift hold -65.4"
+25,dir_slice,place,,,,,not routed,50325 core,"record 13: trial top on run 24's partitions (make in a separate worktree, partitions held by make -o); hard blockage over the bank columns stopped the place stage on the taps under it (DPL-0033)"
+25,dir_slice,place,+123.5,0,,,not routed,50325 core,"record 13: same trial with the bank columns' rows cut; cfg_valid[3] came out of global placement 100 um up the west channel, beside its one load"
+25,dir_slice,route,+12.2,0,+12.5,0,0,50325 core,"record 13: same trial with registers moved into the strip before the tree and M7 bands along the partitions' edges; 1,431 repeaters; sign-off failed only on the stale pending rows and on levels (copied partition runs)"
+26,dir_bank,route,+5.9,0,+2.3,0,0,5992 core,"record 13: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone; earliest input at 0 ps; SIGNOFF PASS (--record)"
+26,dir_tracker,route,+3.6,0,+10.1,0,0,12813 core,"record 13: same make; 38 threshold swaps; SIGNOFF PASS (--record), IR 0.345%"
+26,dir_slice,route,+6.5,0,+14.6,0,0,50325 core,"record 13: same make; rowless bank columns, 2 registers moved into the strip, M7 edge bands, 1,338 repeaters; SIGNOFF PASS (--record); IR 1.833%, sum 2.226%; flat setup +6.2 at SS, hold +2.2 at FF in every mode"
