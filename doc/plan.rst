@@ -492,31 +492,31 @@ Outlines were first sized from the cell estimates at 0.15 um2 for an average cel
 
    * - block
      - cells planned first
-     - cells routed
+     - cells routed (run 26)
      - flops
      - die (um)
    * - ``dir_bank``
      - 21,000
-     - 8,879 each
+     - 9,161 each
      - 919
      - 79.5 x 79.7
    * - ``dir_tracker``
      - 22,000
-     - 56,771
+     - 57,650
      - 5,460
      - 82.2 x 162.3
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 33,571
+     - 33,567
      - 4,694
      - 268.7 x 194.7
    * - slice
      - 116,000
-     - 125,858
+     - 127,861
      -
      -
 
-The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,412 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 125,858 routed cells with the clock trees, repair buffers and the top's channel repeaters, 8% over the planned 116,000, and no setting in the allowed range comes nearer.
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,338 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 127,861 routed cells in run 26, fill and taps left out, with the clock trees, repair and hold buffers and the top's channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer. The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
 
 The first sizing, from 0.15 um2 for an average cell, gave a 100 x 100 um bank, a 56 x 125 um tracker and a die of about 288 x 240 um. The synthesized areas replaced it.
 

@@ -107,6 +107,17 @@ Run 26
 
 The top's sign-off run reads 258.8 mW at TT for the slice and a clock latency of 543.5, 408.6 and 331.1 ps at SS, TT and FF. The slice has 127,861 routed cells (four banks of 9,161, the tracker's 57,650 and the top's 33,567), fill and taps left out. The SLVT share of the routed cells is 24.2% in the bank, 18.3% in the tracker and 7.5% at the top.
 
+Release
+-------
+
+On run 26's build, from the main checkout with the ``signoff/`` folder and ``runs/signoff.csv`` of commit 3ebe228, ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` passed at every level, with the lock compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dir_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dir_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Thin margins
 ------------
 
@@ -120,4 +131,4 @@ Run 26 passes everything, but some margins are thin, and each is listed here so 
 Still open
 ----------
 
-Nothing fails in run 26. The lock was not compared inside it (see above). Record 12's stated cause of the M6 short was wrong, as this record says.
+Nothing fails in run 26 or in the release runs. The lock was not compared inside run 26 (see above), and was compared by the release runs. Record 12's stated cause of the M6 short was wrong, as this record says.

@@ -8,39 +8,41 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Targets and results
 
-The design is **not signed off**. In run 24, one `make -j3 THREADS=7 signoff` on commit 32af5ad, `dir_bank` and `dir_tracker` pass their full sign-off runs. The top `dir_slice` passes every check but three, which come from two faults of its layout: one configuration register that the global placer left between the stacked banks, 80 um from its clock leaf (clock slew 81.7 ps at TT against 60, and shift-mode hold -36.1 ps at SS on its scan enable), and one M6 wire along bank 2's edge that touches the bank's pin ``lk_sharers[13]`` (routing rules, one short). Its DRC (on the deck's sampled 108 of 540 windows), LVS, IR drop, slew and levels checks pass, and flat timing closes in `func` and `bist` at SS and FF. The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them.
+**Release 1.0.** Run 26 is one `make -j3 THREADS=7 signoff` from an empty build folder on a fresh clone: it built every level from the RTL, and `dir_bank`, `dir_tracker` and `dir_slice` are each SIGNOFF PASS with `--record`. Flat timing closes in `func`, `bist` and `shift` at SS and FF, and the project's own checks pass. The clone stood at commit 928b17c when the top's stages ran; it began at da129c2, and the commits between change only the top's scripts, the plan and the pending list, none of them read before the top's stages (record 13). On run 26's build, `signoff run signoff/LEVEL.toml --release` passes at all three levels (SIGNOFF PASS, with the lock compared and nothing open; `runs/26_excerpts.txt`).
+
+The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them. Record 13 (`runs/13_clean_closure.rst`) gives the causes and fixes of this pass, and lists the margins that are thin.
 
 The RTL is frozen at commit 9d80b1e, with one change since for a finding of the closure review (commit 372cd72: the tracker's unread inputs removed, `doc/design_review.rst` case C1). CI runs coverage with the bench and mutants.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +6.6 ps, `dir_tracker` +0.8 ps, `dir_slice` +12.3 ps | run 24 |
-| hold at SS and FF | closes | extracted: `dir_bank` +10.3 ps, `dir_tracker` +7.3 ps, `dir_slice` +16.8 ps at FF in `func`; -36.1 ps at SS in `shift`, at the misplaced register | run 24 |
-| sign-off | `signoff run` passes at every level | `dir_bank` and `dir_tracker` SIGNOFF PASS; `dir_slice` SIGNOFF FAIL on three checks (clocks, slack, routing) from the two faults above | run 24 |
-| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 24 |
+| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +5.9 ps, `dir_tracker` +3.6 ps, `dir_slice` +6.5 ps | run 26 |
+| hold at SS and FF | closes | extracted, worst of every mode and corner: `dir_bank` +2.3 ps, `dir_tracker` +10.1 ps, `dir_slice` +14.6 ps, all at FF | run 26 |
+| sign-off | `signoff run` passes at every level | SIGNOFF PASS at `dir_bank`, `dir_tracker` and `dir_slice` | run 26 |
+| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 26 |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
 | BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one, on the RTL and on the bank and tracker netlists | same, and gatesim of both partitions |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 24 |
-| SLVT share | at most 32% of cells | routed: `dir_bank` 24.0%, `dir_tracker` 18.7%, top 7.5% | run 24, final netlists |
-| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 24 |
-| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,331 um2, `dir_tracker` 13,337 um2, `dir_slice` 52,309 um2 | run 24 (`goals`) |
-| channels between partitions | at most 12 um | 11.66 um beside the tracker | run 24 (floorplan checker) |
-| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 342 in 16 chains, top 392 in twelve; shift pattern 392 cycles | `make scan-map RUN=24`, `make scan-shift` |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.345%, top 1.83% on VDD and 1.26% on VSS with the partitions' power in the same make; sum 2.23% | run 24, `make ir-sum` |
-| flat timing in all three modes with extracted parasitics | closes | `func` and `bist`: setup +15.0 ps at SS, hold +29.3 ps at SS and +2.5 ps at FF; `shift`: hold -65.4 ps at SS and -46.0 ps at FF at the misplaced register; earliest inputs of the tracker and bank 0 up to 24.6 ps before their 30 ps budget at FF | `make flat-timing` on run 24 |
-| cells | about 116,000 placed | 125,858 routed, fill and taps left out: `dir_bank` 8,879 each, `dir_tracker` 56,771, top 33,571 with 1,412 channel repeaters | run 24 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 26 |
+| SLVT share | at most 32% of cells | routed: `dir_bank` 24.2%, `dir_tracker` 18.3%, top 7.5% | run 26, routed databases, fill and taps left out |
+| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 26 |
+| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,331 um2, `dir_tracker` 13,337 um2, `dir_slice` 52,309 um2 | run 26 (`goals`) |
+| channels between partitions | at most 12 um | 11.66 um beside the tracker | run 26 (floorplan checker) |
+| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 342 in 16 chains, top 392 in twelve; shift pattern 392 cycles | `make scan-map RUN=26`, `make scan-shift` |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.345%, top 1.833% with the partitions' power in the same make; sum 2.226% | run 26, `make ir-sum` |
+| flat timing in all three modes with extracted parasitics | closes | setup +6.2 ps at SS in `func` and `bist`; hold +33.7 ps at SS and +2.2 ps at FF in `func` and `bist`, +26.9 ps and +2.2 ps in `shift`; every partition budget met (the tracker's earliest input by 0.8 ps at FF) | `make flat-timing` on run 26 |
+| cells | about 116,000 placed | 127,861 routed, fill and taps left out: `dir_bank` 9,161 each, `dir_tracker` 57,650, top 33,567 with 1,338 channel repeaters | run 26 |
 
 ## Status
 
-Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`, and run 24 built the top and signed off every level in one `make signoff`. The partitions are signed off. `TRACKER_ENTRIES` is 32, set from the cell counts. Run 24 did not start from an empty build folder: the partitions were built by `make` in the same folder on the same scripts before it, and that make ran again every stage whose inputs had changed.
+Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`, and run 26 did all of it, the sign-off of every level and the project's own checks in one `make signoff` from an empty build folder. `TRACKER_ENTRIES` is 32, set from the cell counts. `signoff/pending` is empty.
 
-Open items, each in `signoff/pending` with its cause:
+What is closed in this pass (record 13): the top register that the global placer left between stacked banks (the bank columns above the strip have no rows, and the clock-tree stage moves any register above the strip down into it), the top's M6 short at bank 2's edge (no M7 along the partitions' east and west edges), and the partitions' earliest-input budget (0 ps after the mean clock arrival, from run 24's flat timing; `doc/budgets_history.rst`).
 
-* A top register (``u_cfg_decoder.cfg_valid[3]``) was placed by the global placer in the 6.75 um gap between banks 0 and 2, outside the strip. Its clock leaf stands in the strip, so its clock pin sees 81.7 ps of slew at TT (limit 60), and its scan-enable hold misses by 36.1 ps in shift mode. The soft blockage above the strip does not keep the global placer out of that gap; a hard placement blockage over the gaps between stacked banks is the planned fix.
-* One top M6 wire (bist_addr[4] of bank 2) runs along bank 2's east edge 0.06 um inside its outline and touches the bank's M6 pin ``lk_sharers[13]``. The likely cause, not yet confirmed in the abstract, is that the bank's bloated obstruction stops short of its outline, so that the top router can use that sliver; an obstruction over each partition's full outline on M1 to M6, with its pins cut out, is the planned fix.
-* Flat timing in `shift` misses hold at that register, and at FF the earliest inputs of the tracker and of bank 0 arrive up to 24.6 ps before the 30 ps that their SDCs assume. Flat hold still closes there (+2.5 ps), but the budgets must be set again from these figures, and the partitions rebuilt on them.
+What is open or thin: flat hold at FF (+2.2 ps), the bank's own hold at FF (+2.3 ps) and the tracker's earliest input (0.8 ps over its budget at FF) have little margin. The partition feed chains are sized from the placement's estimate, and in flat timing the partitions' registers come 9 to 48 ps before the top's, within the flat check's limit of 58.8 ps. The sign-off runs of run 26 ran in a clone without the lock beside it, so they did not compare it (`lock` not applicable); CI and the release runs compare it.
 
-The project's own checks in run 24: `make ir-sum`, `make xcheck`, `make scan-shift` and the floorplan checker pass, and every `-bad` twin fails on its planted fault. `make flat-timing` fails as above. The scan and BIST maps (`doc/scan_map.rst`, `doc/bist_map.rst`) are generated from run 24.
+The project's own checks in run 26: `make flat-timing`, `make ir-sum`, `make xcheck`, `make scan-shift` and the floorplan checker at every level pass, and every `-bad` twin fails on its planted fault. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`) are generated from run 26.
+
+The hand-off views of release 1.0 are those that `make views` built inside run 26, from the clone at commit 928b17c (see above): GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
 
 The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist), `make check-floorplan`, `make flat-timing`, `make ir-sum` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`) that must fail on a planted fault.
 
