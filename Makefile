@@ -31,7 +31,7 @@ early: place-dir_bank synth-dir_tracker synth-dir_slice
 	signoff run signoff/dir_slice.toml --early build/dir_slice/synth/dir_slice.v -j $(THREADS)
 
 # What CI runs on every landing
-ci: signoff-function early check-floorplan
+ci: signoff-function early check-floorplan check-macro-clocks check-macro-clocks-bad
 
 # Every level from the RTL to GDS and the hand-off views, the sign-off of each level, then the
 # project's own checks. The partitions are signed off while the top is built, and the top after
@@ -50,9 +50,9 @@ signoff: signoff-dir_slice
 	for level in dir_bank dir_tracker dir_slice; do \
 	    grep -q '^SIGNOFF PASS' build/signoff_$$level.log || { echo "$$level is not signed off"; status=1; }; \
 	done; \
-	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad \
+	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad scan-shift-gates-bad \
 	        check-floorplan-dir_bank check-floorplan-dir_tracker check-floorplan-dir_slice check-floorplan-faults \
-	        check-floorplan-lef-faults; do \
+	        check-floorplan-lef-faults check-macro-clocks check-macro-clocks-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

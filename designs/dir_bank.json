@@ -7,6 +7,7 @@
     "rtl/victim_buffer.sv",
     "rtl/dir_pipe.sv",
     "rtl/bist_check.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/bank_collar.sv",
     "rtl/bank_init.sv",

@@ -8,6 +8,7 @@
     "rtl/onehot_mux.sv",
     "rtl/round_robin.sv",
     "rtl/bist_check.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_2p_64x64.sv",
     "rtl/payload.sv",
     "rtl/addr_match.sv",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through it and recomputed its budgets. Cases R1 to R13 come from that review and S1 to S4 from a second pass over the fixed plan. F1 to F6 were found while the specification was written, and C1 to C4 in the review of the first complete layout. Every case was shown with a failing case, and the plan was changed to fix it. Bench runs and checks marked planned have not been run yet.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through it and recomputed its budgets. Cases R1 to R13 come from that review and S1 to S4 from a second pass over the fixed plan. F1 to F6 were found while the specification was written, C1 to C4 in the review of the first complete layout, and P1 to P4 in the review of the plan for release 1.1, which gates the register files' clocks. Every case was shown with a failing case, and the plan was changed to fix it. Bench runs and checks marked planned have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,23 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - Channel repeaters after repair at global routing, placed and held, as the plan's floorplan section describes.
      - ``signoff`` electrical check of the top
+   * - P1
+     - The power target assumed that all of a register file's 6.7 mW is clock energy. The Liberty charges 4.58 mW a macro on its two clock pins at 850 MHz, and the limits add a fixed 2.0 mW (1.5 mW for a 64x64) for IR, so only about 156 mW of the slice's 258.8 mW can be gated. The throughput run keeps two banks busy, so a target of 130 mW could not be met.
+     - serious
+     - The result is estimated from the Liberty's clock-pin energy times each register file's measured enable activity plus the fixed parts (``scripts/enable_activity.sh``, ``scripts/power_estimate.py``), the record names the bank instance and window that the bank level's power uses, and the target is 170 mW.
+     - the estimate in record 14 against the sign-off power of its final run
+   * - P2
+     - An ICGx1 driving a register file's 25 fF clock pin gives about 290 ps of slew at SS, above the register file's 227 ps table and the sign-off clock slew, and allowing only that cell stops the resizer from upsizing it.
+     - serious
+     - The gate is ICGx4_ASAP7_75t_L, which drives the pin alone at about 70 ps at SS. It is the only clock gate that synthesis (``FLOW_DONT_USE`` in ``flow/flow.mk``) and the OpenROAD stages (``flow/stages/setup.tcl``) allow, and the clock-tree stage places it beside the pin and counts its delay in the register file's arrival.
+     - sign-off clocks and electrical checks at every level; ``make gate-timing``
+   * - P3
+     - The gate's test input can only open it. With it on ``scan_en``, every write clock runs during shift while the write enables come from flops full of shift data, so the register files are written; with the gates shut on ``test_mode``, which ``shift`` holds at 1, the register files have no clock in ``shift`` and are not timed.
+     - serious
+     - The gate's test input is tied low, and its enable is the register file's own enable ANDed with the inverse of ``scan_en``, so the gates stay shut during shift and act as in mission mode in capture cycles. No logic register is gated.
+     - ``make scan-shift`` on the routed netlists, which watches every register file clock pin and fails on a pulse during shift (``make scan-shift-gates-bad`` ties every gate's test input to ``scan_en`` and must fail); sign-off ``constrained`` and timing in ``shift``
+   * - P4
+     - The clock-tree stage found register-file clock pins on the ``clk`` net only. Behind the gates it would find none, raise no error, and the tree builder would balance the gates as leaves, so each register file would be clocked a gate delay after the registers, against the bank's +5.9 ps setup slack.
+     - serious
+     - The stage takes each register file's gates off the clock net while the tree is built, hangs each on the tree tap that brings the register file's pin nearest the registers' mean arrival, and stops if any register-file clock pin is not behind a gate of its own on the clock net, or after the tree takes no clock from it (``flow/stages/macro_clocks.tcl``).
+     - ``make check-macro-clocks-bad`` (the check stops on a bank with a register file clocked around its gate and with two pins on one gate); ``reports/cts_macro_clocks.rpt`` of each partition; ``make flat-timing`` clock report

@@ -480,7 +480,9 @@ The march could not pass on the kit's model of the register file, which is singl
 Scan
 ~~~~
 
-Chains hold at most 400 flops, and none crosses a partition edge except through the top. Each level declares its scan ports in its RTL, its chains run from its ``scan_in`` ports to its ``scan_out`` ports, and the top joins them straight to its own north-edge pins. The chain count of each level follows from its flop count after synthesis. The planned counts are 6 for each bank (up to 2,400 flops), 16 for the tracker (6,400) and 12 for the top (4,800), which makes 52 chains. The top holds 4,704 flops after synthesis, so ten chains would hold 471 flops each, and it takes twelve. Synthesis maps flops to DFFHQN cells, with DFFHQx4 left out because it has no scan twin. A script swaps them for SDFH cells after the floorplan and stitches the chains by placement after global placement. The SDFH cells have only an inverted output, so every stage of a chain inverts. Clock gates are ICGx1 cells behind a wrapper, with their test enable on ``scan_en``.
+Chains hold at most 400 flops, and none crosses a partition edge except through the top. Each level declares its scan ports in its RTL, its chains run from its ``scan_in`` ports to its ``scan_out`` ports, and the top joins them straight to its own north-edge pins. The chain count of each level follows from its flop count after synthesis. The planned counts are 6 for each bank (up to 2,400 flops), 16 for the tracker (6,400) and 12 for the top (4,800), which makes 52 chains. The top holds 4,704 flops after synthesis, so ten chains would hold 471 flops each, and it takes twelve. Synthesis maps flops to DFFHQN cells, with DFFHQx4 left out because it has no scan twin. A script swaps them for SDFH cells after the floorplan and stitches the chains by placement after global placement. The SDFH cells have only an inverted output, so every stage of a chain inverts.
+
+Clock gates. Each of the 34 register files has two clock gates, one on ``rclk`` and one on ``wclk`` (``rtl/clock_gate.sv``, instantiated in ``rtl/sram_2p_128x64.sv`` and ``rtl/sram_2p_64x64.sv``). A gate is the kit's ICGx4_ASAP7_75t_L: its latch takes the enable while the clock is low, and the x4 drive gives the register file's 25 fF clock pin about 70 ps of slew at SS, inside the register file's 227 ps table. A gate opens in a cycle whose port is used, whatever uses it: a lookup, the initialization sweep after reset, BIST, or the tracker's payload writes and reads, since its enable is the register file's final read or write enable after the BIST collar, ANDed with the inverse of ``scan_en``. The gate's own test input (SE) could only open it and is tied low. During scan shift the enables come from flops full of shift data, so the gates stay shut and the register files keep their contents; in capture cycles ``scan_en`` is low and the enables act as in mission mode. ``scan_en`` stays live in ``shift``, so the gates' enables and the register files' clocks are timed in that mode too. The register file's own ``ren_in`` and ``wen_in`` are tied high, since its clock pulses only in a cycle that uses the port: they then carry no timing path and need no hold buffers, which would otherwise delay the gate's enable. No logic register is gated.
 
 Floorplan
 ---------

@@ -1,7 +1,8 @@
 # Physical flow: synthesis in OpenROAD-flow-scripts, then our own OpenROAD stages.
 # Each stage keeps a stamp of its inputs' content and runs again only when that changes.
 THREADS ?= 4
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Every clock gate but ICGx4_ASAP7_75t_L, the register files' gate, which the RTL instantiates
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1* ICGx2* ICGx3* ICGx4DC* ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_SL ICGx5* ICGx6* ICGx8* DFFHQx4*
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/stages/level.tcl flow/stages/setup.tcl scripts/run_stage.sh
 
@@ -75,7 +76,7 @@ $(foreach level,dir_bank dir_tracker,$(eval $(call flow_report,$(level))))
 
 # Clock tree, global route with repair, detailed route and fill, repair on the extracted
 # routed database, then the GDS
-$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),cts,place,build/$(level)/place.odb,flow/$(level)/$(level).sdc)))
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),cts,place,build/$(level)/place.odb,flow/$(level)/$(level).sdc flow/stages/macro_clocks.tcl)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),groute,cts,build/$(level)/cts.odb,flow/$(level)/$(level).sdc)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),route,groute,build/$(level)/groute.odb,flow/$(level)/$(level).sdc)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),eco,route,build/$(level)/route.odb,flow/$(level)/$(level).sdc)))

@@ -86,7 +86,7 @@ module dir_bank
   // Scan chains are stitched after placement
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, test_mode, scan_in, cfg_wdata[31:2]};
+  assign unused_inputs = ^{test_mode, scan_in, cfg_wdata[31:2]};
   assign scan_out = '0;
 
   // Macros, index 4 * sub-table + way
@@ -97,14 +97,14 @@ module dir_bank
   logic [SET_W-1:0]  sram_wr_addr;
   logic [63:0]       sram_wr_data;
 
-  sram_2p_128x64 u_sram_h0 (.clk(clk), .rd_en(sram_rd_en[0]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[0]), .wr_en(sram_wr_en[0]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_h1 (.clk(clk), .rd_en(sram_rd_en[1]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[1]), .wr_en(sram_wr_en[1]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_h2 (.clk(clk), .rd_en(sram_rd_en[2]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[2]), .wr_en(sram_wr_en[2]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_h3 (.clk(clk), .rd_en(sram_rd_en[3]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[3]), .wr_en(sram_wr_en[3]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_d0 (.clk(clk), .rd_en(sram_rd_en[4]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[4]), .wr_en(sram_wr_en[4]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_d1 (.clk(clk), .rd_en(sram_rd_en[5]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[5]), .wr_en(sram_wr_en[5]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_d2 (.clk(clk), .rd_en(sram_rd_en[6]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[6]), .wr_en(sram_wr_en[6]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
-  sram_2p_128x64 u_sram_d3 (.clk(clk), .rd_en(sram_rd_en[7]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[7]), .wr_en(sram_wr_en[7]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h0 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[0]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[0]), .wr_en(sram_wr_en[0]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h1 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[1]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[1]), .wr_en(sram_wr_en[1]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h2 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[2]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[2]), .wr_en(sram_wr_en[2]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_h3 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[3]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[3]), .wr_en(sram_wr_en[3]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d0 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[4]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[4]), .wr_en(sram_wr_en[4]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d1 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[5]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[5]), .wr_en(sram_wr_en[5]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d2 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[6]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[6]), .wr_en(sram_wr_en[6]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
+  sram_2p_128x64 u_sram_d3 (.clk(clk), .scan_en(scan_en), .rd_en(sram_rd_en[7]), .rd_addr(sram_rd_addr), .rd_data(sram_rd_data[7]), .wr_en(sram_wr_en[7]), .wr_addr(sram_wr_addr), .wr_data(sram_wr_data));
 
   // Initialization
   logic             bist_active;

@@ -521,6 +521,7 @@ module dir_tracker
   payload u_payload (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .write_valid (new_valid),
     .write_index (free_index),
     .write_data  (new_payload),

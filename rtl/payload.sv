@@ -4,6 +4,8 @@ module payload
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  // Scan shift, which keeps the register files' clock gates shut
+  input  logic                         scan_en,
 
   // Functional ports, lane 0 host and lane 1 device
   input  logic [1:0]                   write_valid,
@@ -63,6 +65,7 @@ module payload
 
   sram_2p_64x64 u_payload_host (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (sram_rd_en[0]),
     .rd_addr (sram_rd_addr[0]),
     .rd_data (sram_rd_data[0]),
@@ -73,6 +76,7 @@ module payload
 
   sram_2p_64x64 u_payload_device (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (sram_rd_en[1]),
     .rd_addr (sram_rd_addr[1]),
     .rd_data (sram_rd_data[1]),

@@ -40,7 +40,7 @@ reason = "bank registers take at most two bits of write data"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the bank has no clock gate, so test mode changes nothing in it"
+reason = "the register files' clock gates, the bank's only ones, have their test inputs tied low, so test mode changes nothing in it"
 
 # The top's bench builds the whole slice, the tracker's register files too
 [[macro]]

@@ -40,7 +40,7 @@ reason = "tracker registers are read only"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tracker has no clock gate, so test mode changes nothing in it"
+reason = "the register files' clock gates, the tracker's only ones, have their test inputs tied low, so test mode changes nothing in it"
 
 # The top's bench builds the whole slice, the banks' register files too
 [[macro]]

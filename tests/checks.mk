@@ -27,6 +27,15 @@ scan-shift-bad:
 	done
 	@echo "scan-shift rejects the bad input"
 
+# The bank netlist with every clock gate's test input on scan_en
+.PHONY: scan-shift-gates-bad
+scan-shift-gates-bad:
+	@if tests/scan/run.sh --edit tests/cases/scan_gate_open.sed dir_bank; then \
+	    echo "scan-shift passed open register file gates"; exit 1; fi
+	@grep -q "^SCAN: register file clock .* pulsed during shift" build/checks/scan_bad/dir_bank/sim.log \
+	    || { echo "scan-shift failed the open gates, but not on a register file clock"; exit 1; }
+	@echo "scan-shift rejects register file clocks that pulse during shift"
+
 # IR drops of the levels added up, from each level's sign-off run
 .PHONY: ir-sum ir-sum-bad
 ir-sum:
@@ -59,3 +68,22 @@ flat-timing-bad:
 	    > build/flat/bad.log 2>&1; then echo "flat timing passed the bad input"; exit 1; fi
 	@grep -q "^FLAT FAIL" build/flat/bad.log || { echo "flat timing failed on the bad input for another reason"; exit 1; }
 	@echo "flat timing rejects the bad input"
+
+# The clock-tree stage's register-file clock check on the placed bank: it passes the bank as
+# built and stops on a register file clocked around its gate or sharing one
+.PHONY: check-macro-clocks check-macro-clocks-bad
+check-macro-clocks: build/dir_bank/place.odb
+	@mkdir -p build/checks
+	@FAULT=none openroad -no_init -no_splash -exit tests/cases/macro_clocks.tcl > build/checks/macro_clocks.log 2>&1; \
+	    grep -q '^MACRO CLOCKS PASS: 16 gated pins' build/checks/macro_clocks.log \
+	    || { tail -n 20 build/checks/macro_clocks.log; echo "the register-file clock check did not pass the bank"; exit 1; }
+	@echo "the register-file clock check passes the bank's 16 gated pins"
+
+check-macro-clocks-bad: build/dir_bank/place.odb
+	@mkdir -p build/checks
+	@for fault in bypass shared; do \
+	    FAULT=$$fault openroad -no_init -no_splash -exit tests/cases/macro_clocks.tcl > build/checks/macro_clocks_$$fault.log 2>&1; \
+	    grep -q '^MACRO CLOCKS STOPPED: register-file clock pins left unhandled' build/checks/macro_clocks_$$fault.log \
+	        || { tail -n 20 build/checks/macro_clocks_$$fault.log; echo "the register-file clock check missed the $$fault fault"; exit 1; }; \
+	done
+	@echo "the register-file clock check stops on a bypassed and on a shared gate"

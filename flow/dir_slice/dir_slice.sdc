@@ -29,7 +29,9 @@ if {$mode eq "func"} {
     # The sequencer's BIST select flop is held set. Its cell has only an inverted output, so QN is held at 0.
     set_case_analysis 0 [get_pins -hierarchical *bist_mode\$*/QN]
 } elseif {$mode eq "shift"} {
-    # Scan shift forces the clock gates open, and scan_en stays live for capture cycles.
+    # Scan shift holds test_mode, which no logic reads, and scan_en stays live for capture
+    # cycles. The register files' clock gates open on their own read and write enables alone,
+    # with their test inputs tied low, so the register files' clocks are timed here too.
     set_case_analysis 1 [get_ports test_mode]
 }
 

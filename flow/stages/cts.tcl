@@ -44,26 +44,22 @@ detailed_placement
 # Clock wires are estimated at M5's resistance, not the platform's 51 ohm/um default.
 set_wire_rc -clock -layer M5
 
-# The register files' clock pins come off the tree while it is built, since the tree builder
-# would put them on a macro tree of their own with a different latency. Each is hung on the
-# nearest leaf of the register tree afterwards.
+# Each register file clock pin is driven by its own clock gate (rtl/clock_gate.sv), and the
+# gates come off the clock net while the tree is built: as leaves, the tree builder would
+# balance them against the registers and clock each register file a gate delay after them.
+# flow/stages/macro_clocks.tcl stops the stage on a register-file clock pin that no gate on
+# the clock net drives.
+source flow/stages/macro_clocks.tcl
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clocks {}
-foreach iterm [$clock_net getITerms] {
-    if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
-        lappend macro_clocks $iterm
-    }
-}
-foreach iterm $macro_clocks {
-    $iterm disconnect
+set gates [macro_clock_gates $block $clock_net]
+foreach {gate pin} $gates {
+    [$gate findITerm CLK] disconnect
 }
 
 # The dummy loads for balancing name an inverter that the tree builder cannot find in the
 # database (CTS-0118), so they are left out.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $clock_buffers -root_buf $clock_root_buffer
 
-# Each register file gets a clock buffer of its own beside its clock pins, driven from the
-# tree near the nearest leaf buffer, so that it is clocked about when the registers are.
 proc leaf_buffers {block} {
     set leaves {}
     foreach net [$block getNets] {
@@ -90,17 +86,47 @@ proc input_net {inst} {
         }
     }
 }
-set leaves [leaf_buffers $block]
-if {[llength $macro_clocks] && ![llength $leaves]} {
-    error "the clock tree has no leaf buffer to feed the register files"
+proc slow_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set edges [::clock_arrival::edges $vertex rise max]
+    if {![dict exists $edges [list clk slow rise]]} {
+        error "no clock reaches $pin_name"
+    }
+    return [expr {[dict get $edges [list clk slow rise]] * 1e12}]
 }
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
-    set pins [lmap iterm $macro_clocks {
-        if {[$iterm getInst] ne $inst} continue
-        set iterm
-    }]
-    lassign [[lindex $pins 0] getAvgXY] ok x y
+
+# Each gate stands beside the clock pin that it drives and takes the clock from the tree
+# above the leaf buffer nearest to it. The tap is the one of the leaf's input net and the
+# nets up to three levels above it, each driven by a tree buffer, that brings the clock to the register file's pin nearest
+# the registers' mean arrival at SS, by the timer's estimate with each tap tried in turn.
+set leaves [leaf_buffers $block]
+if {[llength $gates] && ![llength $leaves]} {
+    error "the clock tree has no leaf buffer to feed the register files' clock gates"
+}
+foreach {gate pin} $gates {
+    lassign [$pin getAvgXY] ok x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc flow/$level/$level.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The registers' mean arrival leaves the register files out, which have no clock yet.
+set times [lmap {register corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict get $corners slow
+}]
+set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+set macro_report [open $build/reports/cts_macro_clocks.rpt w]
+puts $macro_report [format "registers' mean clock arrival at SS %.1f ps" $register_mean]
+puts $macro_report [format "%-40s %-48s %5s %9s %9s" gate tap level arrival offset]
+foreach {gate pin} $gates {
+    lassign [$gate getLocation] x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -111,34 +137,39 @@ foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
             set best_distance $distance
         }
     }
-    # Two levels above the leaf, since the register file's own buffer and its longer wire
-    # stand in for the leaf level
-    set branch [input_net $best]
-    set upper [$branch getFirstOutput]
-    if {$upper ne "NULL" && [string match clkbuf* [[$upper getInst] getName]]} {
-        set branch [input_net [$upper getInst]]
+    # Taps are nets that a tree buffer drives: the clock port's own net would carry every gate
+    # behind the port's driving cell.
+    set taps {}
+    set net [input_net $best]
+    for {set up 0} {$up < 4 && $net ne "" && $net ne "NULL"} {incr up} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+        lappend taps $net
+        set net [input_net [$driver getInst]]
     }
-    set name [string map {/ _} [$inst getName]]
-    set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$name]
-    set net [odb::dbNet_create $block clk_macro_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
+    if {![llength $taps]} {
+        error "no tree buffer drives the clock toward [$gate getName]"
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s clocked by %s from %s, %.1f um from that leaf" [$inst getName] [$buffer getName] \
-        [$branch getName] [ord::dbu_to_microns $best_distance]]
+    set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set chosen ""
+    foreach tap $taps {
+        [$gate findITerm CLK] connect $tap
+        estimate_parasitics -placement
+        set arrival [slow_arrival $pin_name]
+        if {$chosen eq "" || abs($arrival - $register_mean) < abs($chosen_arrival - $register_mean)} {
+            set chosen $tap
+            set chosen_arrival $arrival
+            set chosen_level [lsearch $taps $tap]
+        }
+        [$gate findITerm CLK] disconnect
+    }
+    [$gate findITerm CLK] connect $chosen
+    puts $macro_report [format "%-40s %-48s %5d %9.1f %9.1f" [$gate getName] [$chosen getName] $chosen_level \
+        $chosen_arrival [expr {$chosen_arrival - $register_mean}]]
 }
-detailed_placement
-
-# Port budgets now count from the tree's mean arrival at the registers.
-set ::clock_tree_built 1
-read_sdc flow/$level/$level.sdc
-set_propagated_clock [all_clocks]
+close $macro_report
 estimate_parasitics -placement
+macro_clocks_check $block
 
 # Buffers on long clock wires the tree left, then setup and hold with margins for routing
 repair_clock_nets

@@ -24,7 +24,8 @@ foreach corner $corners {
     }
 }
 
-# Cells the flow never picks. DFFHQx4 has no scan twin, the rest are the kit's own list.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Cells the flow never picks. DFFHQx4 has no scan twin, the rest are the kit's own list. Of the
+# clock gates only ICGx4_ASAP7_75t_L, which gates the register files' clocks, may stay.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1* ICGx2* ICGx3* ICGx4DC* ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_SL ICGx5* ICGx6* ICGx8* DFFHQx4*}
 
 source $platform/setRC.tcl

@@ -9,7 +9,7 @@ cd "$root"
 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module bank_tb \
   -Mdir "$build/obj" -o bank_tb \
   rtl/dir_pkg.sv rtl/ecc_encode.sv rtl/ecc_decode.sv rtl/bist_check.sv \
-  rtl/sram_2p_128x64.sv rtl/macros/fakeregfile_128x64.v \
+  rtl/clock_gate.sv rtl/sram_2p_128x64.sv rtl/macros/fakeregfile_128x64.v tests/cases/icg_model.v \
   rtl/victim_buffer.sv rtl/bank_init.sv rtl/bank_regs.sv rtl/bank_collar.sv \
   rtl/dir_pipe.sv rtl/dir_bank.sv tests/bank/bank_tb.sv \
   > "$build/build.log" 2>&1 || { echo "build failed, see $build/build.log"; exit 1; }

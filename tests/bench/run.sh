@@ -11,7 +11,7 @@ mkdir -p "$build"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-macros=(rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v)
+macros=(rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v tests/cases/icg_model.v)
 
 verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module dir_slice_tb -Mdir "$build/obj" -o dir_slice_tb \

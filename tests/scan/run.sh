@@ -83,8 +83,17 @@ for level in "${levels[@]}"; do
     status=1
     continue
   fi
-  if ! timeout 1200 iverilog -g2012 -DLEVEL="$level" -Pscan_tb.CHAINS="$chains" -o "$out/scan.vvp" -s scan_tb \
-      tests/scan/scan_tb.sv "${netlists[@]}" "$cells"/*.v rtl/macros/*.v > "$out/compile.log" 2>&1; then
+  # Watches on every register file clock pin of the level, its partitions' too: a pulse during
+  # shift fails the level, since the enables then come from flops full of shift data.
+  if ! python3 tests/scan/probes.py "${netlists[@]}" > "$out/probes.v" 2> "$out/probes.log"; then
+    cat "$out/probes.log"
+    echo "SCAN $level FAIL: no watches on the register files, see $out/probes.log"
+    status=1
+    continue
+  fi
+  watched=$(grep -c '^  always @(posedge' "$out/probes.v")
+  if ! timeout 1200 iverilog -g2012 -DLEVEL="$level" -Pscan_tb.CHAINS="$chains" -o "$out/scan.vvp" -s scan_tb -s scan_probes \
+      tests/scan/scan_tb.sv "$out/probes.v" "${netlists[@]}" "$cells"/*.v rtl/macros/*.v > "$out/compile.log" 2>&1; then
     grep -v 'sorry: ifnone' "$out/compile.log" | tail -n 10
     echo "SCAN $level FAIL: Icarus could not build the netlist, see $out/compile.log"
     status=1
@@ -92,10 +101,13 @@ for level in "${levels[@]}"; do
   fi
   timeout 1800 vvp -n "$out/scan.vvp" +chains="$out/chains.txt" > "$out/sim.log" 2>&1
   simulated=$?
-  grep -E '^SCAN: .*(fails|broken|missing|gives|expected)' "$out/sim.log"
+  grep -E '^SCAN: .*(fails|broken|missing|gives|expected|during shift)' "$out/sim.log"
+  pulsed=$(grep -c '^SCAN: register file clock .* pulsed during shift' "$out/sim.log")
+  seen=$(grep -c '^SCAN: watching ' "$out/sim.log")
 
-  if [[ $traced -eq 0 && $simulated -eq 0 && $(grep '^SCAN SHIFT' "$out/sim.log" | tail -n 1) == "SCAN SHIFT PASS" ]]; then
-    echo "SCAN $level PASS: $chains chains, longest $longest flops"
+  if [[ $traced -eq 0 && $simulated -eq 0 && $(grep '^SCAN SHIFT' "$out/sim.log" | tail -n 1) == "SCAN SHIFT PASS" \
+        && $pulsed -eq 0 && $seen -eq $watched && $watched -gt 0 ]]; then
+    echo "SCAN $level PASS: $chains chains, longest $longest flops; $watched register file clock pins still during shift"
   else
     echo "SCAN $level FAIL: see $out/trace.log and $out/sim.log"
     status=1

@@ -13,6 +13,7 @@ snoop_fanout.sv
 txn_finish.sv
 tracker_regs.sv
 bist_check.sv
+clock_gate.sv
 sram_2p_64x64.sv
 payload.sv
 dir_tracker.sv

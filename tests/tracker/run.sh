@@ -12,7 +12,7 @@ mkdir -p "$build/logs"
 cd "$root"
 
 sources=$(sed 's|^|rtl/|' "$here/files.f")
-macro=rtl/macros/fakeregfile_64x64.v
+macro="rtl/macros/fakeregfile_64x64.v tests/cases/icg_model.v"
 status=0
 
 lint() {
