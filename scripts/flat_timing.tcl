@@ -54,11 +54,24 @@ set hold [worst_slack -min]
 
 # Each partition's budgets, against the mean clock arrival at its own registers: the latest
 # input (70% of the period in a bank, 65% in the tracker), the earliest input (0 ps) and the
-# latest output (25% of the period in a bank, 20% in the tracker)
+# latest output (25% of the period in a bank, 20% in the tracker). Outside shift, a bank's
+# lookup inputs may come until 35% of the period and its BIST inputs until 50%, since they reach
+# the register files' clock gates in the same cycle (flow/dir_bank/dir_bank.sdc).
 proc budgets {partition period} {
     set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
     lassign $shares input output
     return [dict create input_max [expr {$input * $period}] input_min 0.0 output_max [expr {$output * $period}]]
+}
+proc input_max_budget {partition port period mode} {
+    if {$partition ne "u_tracker" && $mode ne "shift"} {
+        if {[string match lk_* $port]} {
+            return [expr {0.35 * $period}]
+        }
+        if {[string match bist_* $port]} {
+            return [expr {0.50 * $period}]
+        }
+    }
+    return [dict get [budgets $partition $period] input_max]
 }
 set latencies [dict get [::clock_arrival::latencies] clk]
 set failures 0
@@ -91,7 +104,7 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
             if {$direction eq "input" && $leaf_direction eq "input"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
                 set early [expr {[get_property $leaf arrival_min_rise] - $mean}]
-                dict set worst input_max [expr {min([dict get $worst input_max], [dict get $budget input_max] - $late)}]
+                dict set worst input_max [expr {min([dict get $worst input_max], [input_max_budget $partition $port $period $mode] - $late)}]
                 dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budget input_min])}]
             } elseif {$direction eq "output" && $leaf_direction eq "output"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]

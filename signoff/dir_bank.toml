@@ -65,14 +65,47 @@ sdc = ["flow/dir_bank/dir_bank.sdc"]
 name = "shift"
 sdc = ["flow/dir_bank/dir_bank.sdc"]
 
-# Partition port budgets: 70% of the period outside an input, 75% outside an output
+# Partition port budgets: 70% of the period outside an input, 75% outside an output, except
+# for the lookup inputs (35%) and the BIST inputs (50%), which reach the register files' clock
+# gates in the same cycle (flow/dir_bank/dir_bank.sdc). The lookups' share is the least, so it
+# stands under "*", and the other inputs tighten it.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.030, 0.8232]
+input_ns = [0.030, 0.4116]
 output_ns = [0.0, 0.882]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.588]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.8232]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.8232]
+
+[[timing.port]]
+name = "bank_id*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.8232]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.8232]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.8232]
 
 [[timing.port]]
 name = "*"

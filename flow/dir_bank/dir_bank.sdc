@@ -53,6 +53,30 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 set outputs [all_outputs]
+# The lookup and BIST inputs reach the register files' clock gates in the same cycle. A gate's
+# clock leads the register file's by the gate's own delay, and with the register files clocked
+# at the registers' mean arrival the gate checks its enable about 110 ps before the registers'
+# edge, with about 70 ps of setup at SS, where release 1.0 gave a lookup 353 ps inside the bank.
+# In run 26's flat timing at SS the lookups reached the banks at most 225 ps after the bank's
+# mean arrival (the tracker's lookup register clocked, and the top's wires), and the BIST
+# commands from the top's sequencer at most 469 ps. In func and bist a lookup input therefore
+# gets 35% of the period outside (412 ps) and a BIST input 50% (588 ps); shift keeps 70%.
+set lookups {}
+set bist {}
+if {$mode ne "shift"} {
+    foreach port $inputs {
+        set name [get_name $port]
+        if {[string match lk_* $name]} {
+            lappend lookups $port
+        } elseif {[string match bist_* $name]} {
+            lappend bist $port
+        }
+    }
+    set inputs [lmap port $inputs {expr {$port in $lookups || $port in $bist ? [continue] : $port}}]
+    set_input_delay {*}$outside -max [expr {0.35 * $period}] $lookups
+    set_input_delay {*}$outside -max [expr {0.50 * $period}] $bist
+    set_input_delay {*}$outside -min 0 [concat $lookups $bist]
+}
 set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
 # The earliest input may change at the mean clock arrival itself. It comes from a flop in a
 # peer or in the top, whose clock may lead this partition's by the spread of the feeds, and
