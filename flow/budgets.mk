@@ -33,16 +33,21 @@ budgets-bad:
 	    || { echo "budgets wrote a document from a bad input"; exit 1; }
 	@echo "budgets rejects the bad inputs"
 
-# Worst setup and hold slack at the register files' clock gate enables, every level, mode and
-# corner, from the sign-off runs (a report; sign-off judges these endpoints)
+# Worst setup and hold slack at the register files' clock gate enables, in each partition and
+# flat in the slice, every mode and corner, from the sign-off runs (a report; sign-off judges
+# these endpoints). The slice's lines come from make flat-timing's logs.
 .PHONY: gate-timing
 gate-timing:
 	@mkdir -p build/flat
 	@rm -f build/flat/gates.txt
-	@for level in dir_bank dir_tracker dir_slice; do for mode in func bist shift; do for corner in slow fast; do \
+	@for level in dir_bank dir_tracker; do for mode in func bist shift; do for corner in slow fast; do \
 	    LEVEL=$$level MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit scripts/gate_timing.tcl \
 	        > build/flat/gates_$$level-$$mode-$$corner.log 2>&1; \
 	    grep '^GATES' build/flat/gates_$$level-$$mode-$$corner.log >> build/flat/gates.txt \
 	        || { tail -n 5 build/flat/gates_$$level-$$mode-$$corner.log; echo "gate timing of $$level $$mode $$corner did not finish"; exit 1; }; \
 	done; done; done
+	@for mode in func bist shift; do for corner in slow fast; do \
+	    grep '^GATES' build/flat/$$mode-$$corner.log >> build/flat/gates.txt \
+	        || { echo "build/flat/$$mode-$$corner.log has no gate line: run make flat-timing first"; exit 1; }; \
+	done; done
 	@cat build/flat/gates.txt

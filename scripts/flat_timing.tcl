@@ -51,6 +51,8 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+source scripts/gate_enables.tcl
+set gates [gate_enable_line dir_slice $mode $corner $out/gates.rpt]
 
 # Each partition's budgets, against the mean clock arrival at its own registers: the latest
 # input (70% of the period in a bank, 65% in the tracker), the earliest input (0 ps) and the
@@ -150,6 +152,7 @@ close $clock_report
 set summary [open $out/summary.rpt w]
 puts $summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d budget and clock misses" $mode $corner $setup $hold $failures]
 close $summary
+puts $gates
 puts [exec cat $out/summary.rpt]
 puts [exec cat $out/budgets.rpt]
 puts [exec cat $out/clock.rpt]

@@ -3,7 +3,8 @@
 # check: sign-off times these pins with every other endpoint. It stops when a file is missing
 # or the level has no gate.
 #   LEVEL=dir_bank MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/gate_timing.tcl
-# For dir_slice the partitions' netlists are linked in, each copy with its own parasitics.
+# For dir_slice the partitions' netlists are linked in, each copy with its own parasitics, as
+# flat_timing.tcl does, which prints the same line for the slice.
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -41,25 +42,6 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc flow/$level/$level.sdc
 set_propagated_clock [all_clocks]
 
-set enables {}
-foreach cell [get_cells -hierarchical *] {
-    if {[string match ICG* [get_property $cell ref_name]]} {
-        lappend enables [get_pins [get_full_name $cell]/ENA]
-    }
-}
-if {![llength $enables]} {
-    error "$level has no clock gate"
-}
-set results {}
-foreach side {max min} {
-    set ends [find_timing_paths -to $enables -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        error "no timed path reaches a gate's enable in $level ($mode, $corner, $side)"
-    }
-    set worst [lindex $ends 0]
-    lappend results [expr {[get_property $worst slack]}] [get_full_name [get_property $worst endpoint]]
-}
-report_checks -to $enables -path_delay max -digits 1 -fields {slew cap} > $runs/../flat/gates_${level}_${mode}_$corner.rpt
-lassign $results setup setup_pin hold hold_pin
-puts [format "GATES %-11s %-5s %-4s %3d enables  setup %7.1f ps at %s  hold %7.1f ps at %s" \
-    $level $mode $corner [llength $enables] $setup $setup_pin $hold $hold_pin]
+source scripts/gate_enables.tcl
+file mkdir build/flat
+puts [gate_enable_line $level $mode $corner build/flat/gates_${level}_${mode}_$corner.rpt]

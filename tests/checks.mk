@@ -57,7 +57,7 @@ flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	        > build/flat/$$mode-$$corner.log 2>&1 || status=1; \
-	    grep -E '^FLAT|^flat' build/flat/$$mode-$$corner.log || { echo "flat $$mode $$corner did not finish"; status=1; }; \
+	    grep -E '^FLAT|^flat|^GATES' build/flat/$$mode-$$corner.log || { echo "flat $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
 
 # The top's SDC with the clock cut to 900 ps must fail setup

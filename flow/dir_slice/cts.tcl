@@ -181,9 +181,12 @@ proc insertion_delay {master corner} {
     }
     return $delay
 }
+# The clock's arrival at a pin at SS, the middle of its early and late arrivals as sign-off's
+# mean arrival counts each register. Release 1.0 took the late one, 5% above the middle with
+# the SDC's derates, and so sized every feed about 18 ps short against the registers' mean.
 proc slow_arrival {pin_name} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set arrival [dict get [::clock_arrival::edges $vertex rise max] [list clk slow rise]]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]
     return [expr {$arrival * 1e12}]
 }
 proc feed_chain {iterm count source start_x start_y} {

@@ -25,6 +25,36 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/eco.spef
 }
 
+# At a top, each partition's feed on extracted parasitics: the middle of the clock's early and
+# late arrival at the partition's pin plus its own mean insertion delay (from its abstract
+# stage, on its routed database), against the mean arrival at the top's registers.
+proc top_mean {block corner} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set owner [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$owner ne "NULL" && [[$owner getMaster] getName] in {dir_bank dir_tracker}} continue
+        lappend times [dict get $corners $corner]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+proc feed_pin {inst corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner] * 1e12}]
+}
+proc insertion {master corner} {
+    set file [open build/$master/abstract/${master}_$corner.insertion]
+    set line [gets $file]
+    close $file
+    if {![regexp {^mean ([0-9.]+) } $line -> insertion]} {
+        error "build/$master/abstract/${master}_$corner.insertion gives no mean insertion delay"
+    }
+    return $insertion
+}
+proc feed_offset {inst corner top} {
+    return [expr {[feed_pin $inst $corner] + [insertion [[$inst getMaster] getName] $corner] - $top}]
+}
+
 proc report_eco {file} {
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file
@@ -41,6 +71,73 @@ foreach inst [$block getInsts] {
 # is routed again.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 global_route -start_incremental
+
+# The feeds were sized at the tree from estimated wires. On the extracted top each feed's
+# buffers change threshold flavor, from the partition's pin backwards, one at a time while that
+# brings the partition's registers nearer the top's: RVT to come later, SLVT earlier. A swap
+# moves the arrival less at FF than at SS, so the measure is the larger offset of the two
+# corners. A flavor keeps the cell's outline and pins, so no wire changes.
+set partitions [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {dir_bank dir_tracker}} continue
+    set inst
+}]
+proc feed_cost {inst slow fast} {
+    set offsets [list [feed_offset $inst slow $slow] [feed_offset $inst fast $fast]]
+    return [list [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] {*}$offsets]
+}
+if {[llength $partitions]} {
+    set feed_log [open $build/reports/eco_feed_swaps.rpt w]
+    set top_slow [top_mean $block slow]
+    set top_fast [top_mean $block fast]
+    puts $feed_log [format "top registers' mean arrival: %.1f ps at SS, %.1f ps at FF" $top_slow $top_fast]
+    puts $feed_log [format "%-9s %7s %9s %9s %6s %9s %9s" partition buffers SS_before FF_before swaps SS_after FF_after]
+    foreach inst $partitions {
+        set name [string map {/ _} [$inst getName]]
+        set chain {}
+        for {set k 1} {[set buffer [$block findInst clkbuf_partition_${name}_$k]] ne "NULL"} {incr k} {
+            lappend chain $buffer
+        }
+        if {![llength $chain]} {
+            error "no feed buffer clkbuf_partition_${name}_1 for [$inst getName]"
+        }
+        set length [llength $chain]
+        lassign [feed_cost $inst $top_slow $top_fast] cost slow_before fast_before
+        set slow_after $slow_before
+        set fast_after $fast_before
+        set swapped 0
+        if {$slow_before < 0 && $fast_before < 0} {
+            set flavor R
+        } elseif {$slow_before > 0 && $fast_before > 0} {
+            set flavor SL
+        } else {
+            set chain {}
+        }
+        foreach buffer [lreverse $chain] {
+            set master [[$buffer getMaster] getName]
+            set other [regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_$flavor]
+            if {$other eq $master} continue
+            set held [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            replace_cell [$buffer getName] $other
+            lassign [feed_cost $inst $top_slow $top_fast] next slow fast
+            if {$next >= $cost} {
+                replace_cell [$buffer getName] $master
+                $buffer setDoNotTouch $held
+                break
+            }
+            $buffer setDoNotTouch $held
+            set cost $next
+            set slow_after $slow
+            set fast_after $fast
+            incr swapped
+        }
+        puts $feed_log [format "%-9s %7d %9.1f %9.1f %6d %9.1f %9.1f" [$inst getName] $length \
+            $slow_before $fast_before $swapped $slow_after $fast_after]
+    }
+    close $feed_log
+    report_eco $build/reports/eco_after_feeds.rpt
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
@@ -104,32 +201,17 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 }
 report_eco $build/reports/eco_after.rpt
 
-# At a top, each partition's feed on extracted parasitics: the clock's arrival at its pin plus
-# its own mean insertion delay, against the mean arrival at the top's registers, at SS and FF
-set partitions [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {dir_bank dir_tracker}} continue
-    set inst
-}]
+# Each partition's feed after the repair, at SS and FF
 if {[llength $partitions]} {
     set feeds [open $build/reports/eco_feeds.rpt w]
     puts $feeds [format "%-9s %-6s %9s %9s %9s %9s %9s" partition corner pin insertion registers top offset]
     foreach corner {slow fast} {
-        set times {}
-        dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-            set owner [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$owner ne "NULL" && [[$owner getMaster] getName] in {dir_bank dir_tracker}} continue
-            lappend times [dict get $corners $corner]
-        }
-        set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+        set top [top_mean $block $corner]
         foreach inst $partitions {
-            set master [[$inst getMaster] getName]
-            set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
-            set pin [expr {[dict get [::clock_arrival::edges $vertex rise max] [list clk $corner rise]] * 1e12}]
-            set file [open build/$master/abstract/${master}_$corner.insertion]
-            regexp {^mean ([0-9.]+) } [gets $file] -> insertion
-            close $file
+            set pin [feed_pin $inst $corner]
+            set insertion [insertion [[$inst getMaster] getName] $corner]
             puts $feeds [format "%-9s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f" [$inst getName] $corner $pin $insertion \
-                [expr {$pin + $insertion}] $top_mean [expr {$pin + $insertion - $top_mean}]]
+                [expr {$pin + $insertion}] $top [expr {$pin + $insertion - $top}]]
         }
     }
     close $feeds

@@ -1,0 +1,7 @@
+# Power study: the sign-off power of dir_tracker in the bench's latency run (+test=latency, light
+# load) instead of the throughput workload. Not a sign-off configuration; see runs/14_clock_gating.rst.
+include = ["signoff/dir_tracker.toml"]
+name = "dir_tracker_latency"
+
+[power]
+workload = "test=latency"
