@@ -60,32 +60,6 @@ foreach {gate pin} $gates {
 # database (CTS-0118), so they are left out.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list $clock_buffers -root_buf $clock_root_buffer
 
-proc leaf_buffers {block} {
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
-            }
-        }
-        if {$driver ne "" && $registers > 0 && [string match clkbuf* [$driver getName]]} {
-            lappend leaves $driver
-        }
-    }
-    return $leaves
-}
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-}
 proc slow_arrival {pin_name} {
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -96,19 +70,45 @@ proc slow_arrival {pin_name} {
     return [expr {[dict get $edges [list clk slow rise]] * 1e12}]
 }
 
-# Each gate stands beside the clock pin that it drives and takes the clock from the tree
-# above the leaf buffer nearest to it. The tap is the one of the leaf's input net and the
-# nets up to three levels above it, each driven by a tree buffer, that brings the clock to the
-# register file's pin nearest the registers' mean arrival at SS, by the timer's estimate with
-# each tap tried in turn.
-set leaves [leaf_buffers $block]
-if {[llength $gates] && ![llength $leaves]} {
-    error "the clock tree has no leaf buffer to feed the register files' clock gates"
+# The tree's root: the one buffer on the clock port's net, and the net it drives
+proc tree_root {clock_net} {
+    set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match clkbuf* [[[lindex $loads 0] getInst] getName]]} {
+        error "the clock port's net drives [llength $loads] pins, not one tree root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    return [list $root [[$root findITerm Y] getNet]]
 }
-foreach {gate pin} $gates {
-    lassign [$pin getAvgXY] ok x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+
+# Each register file gets a clock buffer of its own beside its clock pins, fed from the root net,
+# and its two gates stand beside the pins that they drive. A gate hung straight on the root net
+# had 40 to 60 um of wire to it, which the detailed router put on the lower layers: in the first
+# routed bank that wire and the gate took 142 ps at FF against the registers' three buffers, and
+# the register files came 80 ps after the registers at FF while they matched them at SS.
+lassign [tree_root $clock_net] root root_net
+set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
+foreach inst [lsort -unique [lmap {gate pin} $gates {$pin getInst}]] {
+    set name [string map {/ _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clk_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    set first ""
+    foreach {gate pin} $gates {
+        if {[$pin getInst] ne $inst} continue
+        lassign [$pin getAvgXY] ok x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $net
+        if {$first eq ""} {
+            set first [list $x $y]
+        }
+    }
+    $buffer setLocation {*}$first
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
 }
 detailed_placement
 
@@ -126,56 +126,7 @@ proc register_mean {} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 }
 
-# Hangs each gate on its tap and returns {gate tap level arrival ...}
-proc choose_taps {gates leaves register_mean} {
-    set chosen_taps {}
-    foreach {gate pin} $gates {
-        [$gate findITerm CLK] disconnect
-        lassign [$gate getLocation] x y
-        set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        # Taps are nets that a tree buffer drives: the clock port's own net would carry every
-        # gate behind the port's driving cell.
-        set taps {}
-        set net [input_net $best]
-        for {set up 0} {$up < 4 && $net ne "" && $net ne "NULL"} {incr up} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
-            lappend taps $net
-            set net [input_net [$driver getInst]]
-        }
-        if {![llength $taps]} {
-            error "no tree buffer drives the clock toward [$gate getName]"
-        }
-        set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-        set chosen ""
-        foreach tap $taps {
-            [$gate findITerm CLK] connect $tap
-            estimate_parasitics -placement
-            set arrival [slow_arrival $pin_name]
-            if {$chosen eq "" || abs($arrival - $register_mean) < abs($chosen_arrival - $register_mean)} {
-                set chosen $tap
-                set chosen_arrival $arrival
-                set chosen_level [lsearch $taps $tap]
-            }
-            [$gate findITerm CLK] disconnect
-        }
-        [$gate findITerm CLK] connect $chosen
-        lappend chosen_taps $gate $chosen $chosen_level $chosen_arrival
-    }
-    estimate_parasitics -placement
-    return $chosen_taps
-}
-
-# The register files' mean arrival, once every gate hangs on its tap
+# The register files' mean arrival at SS in ps
 proc macro_mean {gates} {
     set times {}
     foreach {gate pin} $gates {
@@ -184,18 +135,7 @@ proc macro_mean {gates} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# The tree's root: the one buffer on the clock port's net, and the net it drives
-proc tree_root {clock_net} {
-    set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || ![string match clkbuf* [[[lindex $loads 0] getInst] getName]]} {
-        error "the clock port's net drives [llength $loads] pins, not one tree root buffer"
-    }
-    set root [[lindex $loads 0] getInst]
-    return [list $root [[$root findITerm Y] getNet]]
-}
-
-# Whether an instance is a clock gate, or a buffer whose fan-out reaches clock gates alone (a
-# buffer that the clock nets' repair put on a gate's long wire)
+# Whether an instance is a clock gate, or a buffer whose fan-out reaches clock gates alone
 proc feeds_only_gates {inst} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
@@ -217,8 +157,8 @@ proc feeds_only_gates {inst} {
 }
 
 # Delays the register tree by a chain of COUNT root buffers beside the root: every load of the
-# root net but the register files' gates and their own buffers moves to the chain's end, so the gates keep the root's
-# arrival and the registers come COUNT stages later.
+# root net but the register files' buffers and gates moves to the chain's end, so the register
+# files keep the root's arrival and the registers come COUNT stages later.
 proc delay_registers {block root root_net count} {
     global clock_root_buffer
     set master [[ord::get_db] findMaster $clock_root_buffer]
@@ -245,7 +185,7 @@ proc delay_registers {block root root_net count} {
 }
 
 proc remove_delays {block root_net} {
-    for {set k 1} {[set buffer [$block findInst clkbuf_register_delay_$k]] ne "NULL"} {incr k} {}
+    for {set k 1} {[$block findInst clkbuf_register_delay_$k] ne "NULL"} {incr k} {}
     set last [$block findNet clknet_register_delay_[expr {$k - 1}]]
     if {$last eq "NULL"} return
     foreach iterm [$last getITerms] {
@@ -262,37 +202,30 @@ proc remove_delays {block root_net} {
     }
 }
 
-# The gates' delay puts the register files after the registers even on the root net: in the
-# bank by 18 to 50 ps at SS by the estimate, which puts more hold buffers on the register files'
-# address and data pins. So the taps are chosen, long clock wires are buffered (which moves the
-# arrivals by tens of ps, so they are measured after it), and where the register files' mean
-# arrival is still later than the registers' by more than half a stage, the registers are
-# delayed by root buffers: one trial buffer gives what a stage takes off the difference, and
-# the count is the difference over it, rounded. The register files keep the root's arrival.
-set register_mean [register_mean]
-set first_mean $register_mean
-set chosen_taps [choose_taps $gates $leaves $register_mean]
+# On the root net, the register files' buffers and gates put them after the registers. Long
+# clock wires are buffered first (repair_clock_nets moved the arrivals by tens of ps in the
+# first trial bank), and where the register files' mean arrival is then later than the
+# registers' by more than half a stage, the registers are delayed by root buffers: one trial
+# buffer gives what a stage takes off the difference (the registers come later, and the
+# register files a little earlier, since the root net then drives less), and the count is the
+# difference over it, rounded.
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-set register_mean [register_mean]
+set first_mean [register_mean]
 set macro_before [macro_mean $gates]
-set repaired_mean $register_mean
-lassign [tree_root $clock_net] root root_net
 set delays 0
 set stage 0.0
-if {$macro_before > $register_mean} {
+if {$macro_before > $first_mean} {
     delay_registers $block $root $root_net 1
     detailed_placement
     estimate_parasitics -placement
-    # The stage is what one buffer takes off the difference: the registers come later, and
-    # the register files a little earlier, since the root net then drives less.
-    set stage [expr {($macro_before - $register_mean) - ([macro_mean $gates] - [register_mean])}]
+    set stage [expr {($macro_before - $first_mean) - ([macro_mean $gates] - [register_mean])}]
     remove_delays $block $root_net
     if {$stage <= 0} {
         error "a root buffer moved the registers by [format %.1f $stage] ps against the register files"
     }
-    set delays [expr {int(round(($macro_before - $register_mean) / $stage))}]
+    set delays [expr {int(round(($macro_before - $first_mean) / $stage))}]
     if {$delays > 0} {
         delay_registers $block $root $root_net $delays
     }
@@ -303,17 +236,15 @@ set register_mean [register_mean]
 set macro_after [macro_mean $gates]
 
 set macro_report [open $build/reports/cts_macro_clocks.rpt w]
-puts $macro_report [format "registers' mean clock arrival at SS %.1f ps when the taps were chosen" $first_mean]
-puts $macro_report [format "after the clock nets' repair: registers %.1f ps, register files %.1f ps" $repaired_mean $macro_before]
+puts $macro_report [format "on the root net: registers %.1f ps, register files %.1f ps at SS" $first_mean $macro_before]
 puts $macro_report [format "root buffers added ahead of the registers: %d (stage %.1f ps)" $delays $stage]
 puts $macro_report [format "final: registers %.1f ps, register files %.1f ps (%+.1f ps)" $register_mean $macro_after \
     [expr {$macro_after - $register_mean}]]
-puts $macro_report [format "%-40s %-48s %5s %9s %9s" gate tap level arrival offset]
-foreach {gate tap tap_level first_arrival} $chosen_taps {
-    set pin [lindex [dict get $gates $gate] 0]
-    set arrival [slow_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-    puts $macro_report [format "%-40s %-48s %5d %9.1f %9.1f" [$gate getName] [$tap getName] $tap_level \
-        $arrival [expr {$arrival - $register_mean}]]
+puts $macro_report [format "%-44s %9s %9s" pin arrival offset]
+foreach {gate pin} $gates {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set arrival [slow_arrival $name]
+    puts $macro_report [format "%-44s %9.1f %9.1f" $name $arrival [expr {$arrival - $register_mean}]]
 }
 close $macro_report
 macro_clocks_check $block

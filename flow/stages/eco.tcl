@@ -201,6 +201,32 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 }
 report_eco $build/reports/eco_after.rpt
 
+# In a partition, the register files' clock pins against the registers' mean arrival, at SS and
+# FF on the extracted wires: the clock-tree stage matched them at SS on estimated wires.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+    foreach name {rclk wclk} {
+        lappend macro_pins [$inst getName]/$name
+    }
+}
+if {[llength $macro_pins]} {
+    set listing [open $build/reports/eco_macro_clocks.rpt w]
+    foreach corner {slow fast} {
+        set times [lmap {register corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+            dict get $corners $corner
+        }]
+        set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+        set arrivals [lmap pin $macro_pins {
+            expr {[dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1] clk $corner] * 1e12}
+        }]
+        puts $listing [format "%-5s registers' mean %.1f ps, register files %.1f to %.1f ps (mean %+.1f ps from the registers')" \
+            $corner $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $registers}]]
+    }
+    close $listing
+}
+
 # Each partition's feed after the repair, at SS and FF
 if {[llength $partitions]} {
     set feeds [open $build/reports/eco_feeds.rpt w]
