@@ -68,7 +68,7 @@ Partition budgets
 
 A partition input gets 70% of the period outside (823 ps of 1176) and an output 75% (882 ps), both counted from the mean clock arrival. That leaves 353 ps inside for an input and 294 ps for an output. A path between two partitions then has 294 + 353 = 647 ps inside the blocks, 35 ps of uncertainty and about 490 ps for the top's wire and buffers. The longest such wire runs from a far bank down the channel to the egress, about 320 um, which buffered takes well under that. Every partition output comes from a flop, so the output budget is ample, and the input budget is set by the bank's lookup, which reaches the register file address through the BIST mux in the same cycle. The tracker's victim inputs fan out to all sixteen evict slots, and at 70% they missed by 27 ps after global routing. Every tracker output comes from a flop, so the tracker's budget moves 5% of the period from its outputs to its inputs (65% outside an input, 412 ps inside, and 80% outside an output, 235 ps inside). A bank-to-tracker path then has 294 + 412 ps inside the blocks, and the 12 um channel between them needs far less than the remaining 435 ps.
 
-Release 1.1 gates the register files' clocks, and the bank's lookup and BIST inputs reach the gates' enables in the same cycle. A gate's clock leads the register file's by the gate's own delay, and the gate checks its enable with about 70 ps of setup at SS. With the register files clocked at the registers' mean, that check comes about 110 ps before the registers' edge. In the first trial bank at the tree, at release 1.0's 70%, a lookup missed its gate by 107 ps before any repair. Run 26's flat timing at SS gave the arrivals: lookups reached the banks at most 225 ps after the bank's mean, and the BIST commands from the top's sequencer at most 469 ps. The tracker's lookup register drove its outputs at most 216 ps after the tracker's mean, inside its 235 ps. In ``func`` and ``bist`` a bank's lookup input now gets 35% of the period outside (412 ps) and a BIST input 50% (588 ps), while ``shift`` keeps 70%. The tracker's lookup outputs keep their 80% (235 ps inside), since they leave straight from the lookup register. The pair then leaves 412 - 235 = 177 ps for the top's wire and the feeds' offset, where run 26 needed about 10 ps. ``flat_timing.tcl`` holds the flat design to the same split.
+Release 1.1 gates the register files' clocks, and the bank's lookup and BIST inputs reach the gates' enables in the same cycle. A gate's clock leads the register file's by the gate's own delay, and the gate checks its enable with about 70 ps of setup at SS. With the register files clocked at the registers' mean, that check comes about 110 ps before the registers' edge. In the first trial bank at the tree, at release 1.0's 70%, a lookup missed its gate by 107 ps before any repair. Run 26's flat timing at SS gave the arrivals: lookups reached the banks at most 225 ps after the bank's mean, and the BIST commands from the top's sequencer at most 469 ps. The tracker's lookup register drove its outputs at most 216 ps after the tracker's mean, inside its 235 ps. In ``func`` and ``bist`` a bank's lookup input now gets 35% of the period outside (412 ps) and a BIST input 50% (588 ps), while ``shift`` keeps 70%. The tracker's BIST inputs reach its payload register files' gates in the same way. They missed by 13 ps at the tree in run 28 at 65%, and in run 26 they arrived at most 387 ps after the tracker's mean, so they get 50% as well. The tracker's lookup outputs keep their 80% (235 ps inside), since they leave straight from the lookup register. The pair then leaves 412 - 235 = 177 ps for the top's wire and the feeds' offset, where run 26 needed about 10 ps. ``flat_timing.tcl`` holds the flat design to the same split.
 
 The earliest input is budgeted at 0 ps after the mean arrival. Every partition input comes from a flop in a peer or in the top, but that flop's clock may lead the receiver's by the spread of the partition feeds, and its clock-to-output at FF is about as short: in run 24's flat timing a bank's result reached the tracker 5.4 ps after the tracker's mean arrival, against the 30 ps that runs 15 to 24 budgeted. The partitions repair hold to the earlier bound, and the flat timing script holds the top to both bounds. ``doc/budgets_history.rst`` lists each change of the split.
 
@@ -101,9 +101,9 @@ The tree is built from LVT buffers (BUFx4 to BUFx12) with the clock wires estima
 Each register file clock pin (``rclk``, ``wclk``) is driven by its own clock gate, ICGx4_ASAP7_75t_L, which the RTL instantiates (``rtl/clock_gate.sv``). Left on the clock net, the gates would be balanced as leaves, and each register file would be clocked a gate delay after the registers. So the stage (``flow/stages/cts.tcl``, with ``flow/stages/macro_clocks.tcl``) works in these steps:
 
 1. Before the tree, every register-file clock pin must be driven by a gate of its own whose clock input is on the clock net. The stage stops, naming each pin, if any is on the clock net itself, behind another cell, or shares a gate (``make check-macro-clocks-bad`` plants both faults in the placed bank). The gates' clock inputs then come off the clock net, and the tree is built for the registers alone.
-2. Each gate is moved beside the pin it drives. Its tap is chosen from the net that feeds the leaf buffer nearest to it and the nets up to three levels above that one, each driven by a tree buffer. The clock port's own net is never a tap, because its driving cell would carry every gate. Each tap is tried in turn, and the stage keeps the one that brings the register file's pin nearest the registers' mean arrival at SS, by the timer's estimate after the SDC is read again with the tree built. The registers' mean leaves the register files out.
-3. Long clock wires are then buffered (``repair_clock_nets``), which moves the arrivals by tens of ps, so the register files' mean arrival is measured again afterwards. Even on the root net, the gate's delay puts the register files after the registers. In the bank this was 18 to 50 ps at SS by the first estimate, and each such picosecond costs about two of hold buffers at SS on the register files' address and data pins. Where the register files' mean is later than the registers' by more than half a stage, the registers are delayed by root buffers: a chain of BUFx12 beside the root takes every load of the root net except the gates and their own buffers. One trial buffer gives what a stage takes off the difference (the registers come later, and the register files a little earlier, since the root net then drives less), the count is the difference over it, rounded, and the register files keep the root's arrival.
-4. The stage stops unless every register-file clock pin is behind its own gate, and that gate takes its clock from a tree buffer. ``reports/cts_macro_clocks.rpt`` lists each gate's tap and the final arrivals.
+2. Each register file gets a BUFx6f of its own beside its clock pins, fed from the tree's root net, and its two gates stand beside the pins that they drive. Gates hung straight on the root net had 40 to 60 um of wire each, which the router put on the lower layers. In the routed bank of run 28, that wire and the gate took 142 ps at FF against the registers' three buffers, and sign-off failed hold at FF by 20 ps on lookup addresses, although the tree had matched the register files to the registers at SS.
+3. Long clock wires are then buffered (``repair_clock_nets``), and the register files' mean arrival at SS is measured against the registers'. On the root net the buffer and the gate put the register files after the registers: 34 ps in the trial bank of run 27. Where they are later by more than half a stage, the registers are delayed by root buffers, a chain of BUFx12 beside the root that takes every load of the root net except the register files' buffers and gates. One trial buffer gives what a stage takes off the difference, since the registers come later and the register files a little earlier, the root net then driving less. The count is the difference over that stage, rounded. In the trial bank one buffer left the register files 0.6 ps from the registers at SS on estimated wires. After routing and extraction they were 9.8 ps after at SS and 17.6 ps after at FF (``reports/eco_macro_clocks.rpt`` of the eco stage).
+4. The stage stops unless every register-file clock pin is behind its own gate, and that gate takes its clock from a tree buffer. ``reports/cts_macro_clocks.rpt`` lists the arrivals before and after the root buffers and each register-file clock pin's final arrival.
 
 After the tree, the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the propagated mean arrival. Setup and then hold are repaired at SS and FF with a hold margin of 15 ps. A gate checks its enable against its own clock, which leads the register file's by the gate's delay, with about 70 ps of setup at SS. The bank's lookup and BIST inputs reach the enables in the same cycle, so their budgets were set again (see Partition budgets). ``make gate-timing`` reports the worst setup and hold slack at the enables of every level, in each mode at SS and FF, from the sign-off runs.
 

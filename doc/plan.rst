@@ -601,17 +601,18 @@ Routing layers
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock pin is on the north edge above the tracker, and the top's 4,694 registers lie in the strip along the south edge, spread evenly along it. The clock therefore runs as a spine of buffers from the pin down the east channel (no buffer can stand over the tracker) and along the strip to its middle. There a trunk of equal halves splits it, four times, into 16 taps, one for each sixteenth of the strip, and the tree builder clusters each tap's registers. Inside a partition the tree builder serves the registers, and each register file gets its own buffer hung from the branch two levels above the nearest leaf.
+The clock pin is on the north edge above the tracker, and the top's 4,694 registers lie in the strip along the south edge, spread evenly along it. The clock therefore runs as a spine of buffers from the pin down the east channel (no buffer can stand over the tracker) and along the strip to its middle. There a trunk of equal halves splits it, four times, into 16 taps, one for each sixteenth of the strip, and the tree builder clusters each tap's registers. Inside a partition the tree builder serves the registers alone. Each register file's two clock gates stand beside its clock pins, fed by a BUFx6f of its own beside them, which hangs on the tree's root net. Where the gates would put the register files after the registers' mean arrival, the registers are delayed by BUFx12 at the root, so that both meet at SS (one in the trial bank, run 27).
 
 Flat timing judges every partition's registers against the top's, so each partition's clock pin is fed by its own chain of BUFx12 buffers from the spine buffer nearest to it, sized so that the partition's registers are clocked at the top's mean arrival. We size the chains at SS as follows.
 
 #. Each partition's abstract stage measures its mean insertion delay ``I`` from its clock pin to its registers and register files, on its routed database with extracted parasitics, at each corner (``build/PARTITION/abstract/PARTITION_CORNER.insertion``).
 #. After the top's own tree is built, the timer's placement estimate gives the mean arrival ``R`` at the top's registers.
+#. Arrivals at a partition's pin are the middle of the early and late arrival, as the mean arrival counts each register. Release 1.0 took the late arrival, about 5% above the middle with the SDC's derates, and so sized every chain about 18 ps short.
 #. For each partition, the estimate gives the arrival ``A0`` at its pin through the shortest chain (one buffer every 30 um of the path from its spine tap), and the arrival through two more buffers on the same path. Half their difference is the stage delay ``d`` (about 23 ps).
 #. A partition with ``A0 + I > R`` cannot be met by a chain. The largest such excess ``E`` is added ahead of the trunk as ``ceil(E / d)`` more BUFx12 at its root, which delays the top's registers alone, since every spine tap lies ahead of the root. ``R`` is then measured again.
 #. Each chain gets ``N = N0 + round((R - I - A0) / d)`` buffers.
 
-The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``, and its eco stage writes each partition's pin arrival plus ``I`` against the top's mean on extracted parasitics at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
+The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``. The chains are sized on estimated wires, and in run 26's flat timing the partitions' registers came 9 to 48 ps before the top's. So the top's eco stage, on the extracted top, changes the threshold flavor of each chain's buffers from the pin backwards, one at a time. RVT makes the partition later and SLVT earlier, and a swap is kept while it brings the larger of the SS and FF offsets nearer zero. A swap moves the arrival less at FF than at SS, so one chain cannot meet both corners. A flavor keeps the cell's outline and pins, so no wire changes (``reports/eco_feed_swaps.rpt``). The stage then writes each partition's pin arrival plus ``I`` against the top's mean at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
 
 Power grid
 ----------

@@ -58,13 +58,17 @@ set gates [gate_enable_line dir_slice $mode $corner $out/gates.rpt]
 # input (70% of the period in a bank, 65% in the tracker), the earliest input (0 ps) and the
 # latest output (25% of the period in a bank, 20% in the tracker). Outside shift, a bank's
 # lookup inputs may come until 35% of the period and its BIST inputs until 50%, since they reach
-# the register files' clock gates in the same cycle (flow/dir_bank/dir_bank.sdc).
+# the register files' clock gates in the same cycle (flow/dir_bank/dir_bank.sdc), and the
+# tracker's BIST inputs until 50% (flow/dir_tracker/dir_tracker.sdc).
 proc budgets {partition period} {
     set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
     lassign $shares input output
     return [dict create input_max [expr {$input * $period}] input_min 0.0 output_max [expr {$output * $period}]]
 }
 proc input_max_budget {partition port period mode} {
+    if {$partition eq "u_tracker" && $mode ne "shift" && [string match bist_* $port]} {
+        return [expr {0.50 * $period}]
+    }
     if {$partition ne "u_tracker" && $mode ne "shift"} {
         if {[string match lk_* $port]} {
             return [expr {0.35 * $period}]

@@ -65,14 +65,82 @@ sdc = ["flow/dir_tracker/dir_tracker.sdc"]
 name = "shift"
 sdc = ["flow/dir_tracker/dir_tracker.sdc"]
 
-# Partition port budgets: 65% of the period outside an input, 80% outside an output
+# Partition port budgets: 65% of the period outside an input, 80% outside an output, except for
+# the BIST inputs (50%), which reach the payload register files' clock gates in the same cycle
+# (flow/dir_tracker/dir_tracker.sdc). Their share is the least, so it stands under "*", and the
+# other inputs tighten it.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.030, 0.7644]
+input_ns = [0.030, 0.588]
 output_ns = [0.0, 0.9408]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "bank_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "cmp_credit"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "memwr_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "mreq_credit"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "rs_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "snp_credit"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
+
+[[timing.port]]
+name = "vic_*"
+modes = ["func", "bist"]
+input_ns = [0.030, 0.7644]
 
 [[timing.port]]
 name = "*"

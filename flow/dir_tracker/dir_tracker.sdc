@@ -55,6 +55,17 @@ foreach port [all_inputs -no_clocks] {
 set outputs [all_outputs]
 # The tracker's inputs keep 35% of the period inside, because the victim inputs fan out
 # to every evict slot. Its outputs come from flops and need only 20%.
+# The BIST inputs reach the payload register files' clock gates in the same cycle, and a gate
+# checks its enable a gate's delay ahead of the register file's clock with about 70 ps of setup
+# at SS: at 65% they missed by 13 ps at the tree in run 28. In run 26's flat timing at SS the
+# BIST commands reached the tracker at most 387 ps after its mean arrival, so in func and bist
+# they get 50% of the period outside (588 ps); shift keeps 65%.
+if {$mode ne "shift"} {
+    set bist [lmap port $inputs {expr {[string match bist_* [get_name $port]] ? $port : [continue]}}]
+    set inputs [lmap port $inputs {expr {$port in $bist ? [continue] : $port}}]
+    set_input_delay {*}$outside -max [expr {0.50 * $period}] $bist
+    set_input_delay {*}$outside -min 0 $bist
+}
 set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
 # The earliest input may change at the mean clock arrival itself. It comes from a flop in a
 # peer or in the top, whose clock may lead this partition's by the spread of the feeds, and
