@@ -101,8 +101,8 @@ The tree is built from LVT buffers (BUFx4 to BUFx12) with the clock wires estima
 Each register file clock pin (``rclk``, ``wclk``) is driven by its own clock gate, ICGx4_ASAP7_75t_L, which the RTL instantiates (``rtl/clock_gate.sv``). Left on the clock net, the gates would be balanced as leaves, and each register file would be clocked a gate delay after the registers. So the stage (``flow/stages/cts.tcl``, with ``flow/stages/macro_clocks.tcl``) works in these steps:
 
 1. Before the tree, every register-file clock pin must be driven by a gate of its own whose clock input is on the clock net. The stage stops, naming each pin, if any is on the clock net itself, behind another cell, or shares a gate (``make check-macro-clocks-bad`` plants both faults in the placed bank). The gates' clock inputs then come off the clock net, and the tree is built for the registers alone.
-2. Each register file gets a BUFx6f of its own beside its clock pins, fed from the tree's root net, and its two gates stand beside the pins that they drive. Gates hung straight on the root net had 40 to 60 um of wire each, which the router put on the lower layers. In the routed bank of run 28, that wire and the gate took 142 ps at FF against the registers' three buffers, and sign-off failed hold at FF by 20 ps on lookup addresses, although the tree had matched the register files to the registers at SS.
-3. Long clock wires are then buffered (``repair_clock_nets``), and the register files' mean arrival at SS is measured against the registers'. On the root net the buffer and the gate put the register files after the registers: 34 ps in the trial bank of run 27. Where they are later by more than half a stage, the registers are delayed by root buffers, a chain of BUFx12 beside the root that takes every load of the root net except the register files' buffers and gates. One trial buffer gives what a stage takes off the difference, since the registers come later and the register files a little earlier, the root net then driving less. The count is the difference over that stage, rounded. In the trial bank one buffer left the register files 0.6 ps from the registers at SS on estimated wires. After routing and extraction they were 9.8 ps after at SS and 17.6 ps after at FF (``reports/eco_macro_clocks.rpt`` of the eco stage).
+2. Each register file gets a BUFx6f of its own beside its clock pins, fed from the tree's root net, and its two gates stand beside the pins that they drive. Gates hung straight on the root net had 40 to 60 um of wire each, which the router put on the lower layers. In run 27's first make from an empty build folder (commit b0ef727), the routed bank's wire and gate took 142 ps at FF against the registers' three buffers, and sign-off failed hold at FF by 20 ps on lookup addresses, although the tree had matched the register files to the registers at SS.
+3. Long clock wires are then buffered (``repair_clock_nets``), and the register files' mean arrival at SS is measured against the registers'. Where the register files come first, as in the tracker, whose tree is deeper (57 ps early at SS in run 28), each register file's buffer moves down the tree. It is tried on the input net of the leaf buffer nearest to it and on each net above that one up to the root, and keeps the net that brings its register file's pins nearest the registers' mean. Those nets lie near the register file, so its wire stays short. In run 28's tracker at the tree, both buffers moved, and the register files came 17 ps before the registers instead of 57. On the root net the buffer and the gate put the register files after the registers: 34 ps in the trial bank of run 27. Where they are later by more than half a stage, the registers are delayed by root buffers, a chain of BUFx12 beside the root that takes every load of the root net except the register files' buffers and gates. One trial buffer gives what a stage takes off the difference, since the registers come later and the register files a little earlier, the root net then driving less. The count is the difference over that stage, rounded. In the trial bank one buffer left the register files 0.6 ps from the registers at SS on estimated wires. After routing and extraction they were 9.8 ps after at SS and 17.6 ps after at FF (``reports/eco_macro_clocks.rpt`` of the eco stage).
 4. The stage stops unless every register-file clock pin is behind its own gate, and that gate takes its clock from a tree buffer. ``reports/cts_macro_clocks.rpt`` lists the arrivals before and after the root buffers and each register-file clock pin's final arrival.
 
 After the tree, the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the propagated mean arrival. Setup and then hold are repaired at SS and FF with a hold margin of 15 ps. A gate checks its enable against its own clock, which leads the register file's by the gate's delay, with about 70 ps of setup at SS. The bank's lookup and BIST inputs reach the enables in the same cycle, so their budgets were set again (see Partition budgets). ``make gate-timing`` reports the worst setup and hold slack at the enables of every level, in each mode at SS and FF, from the sign-off runs.

@@ -338,11 +338,23 @@ class Constraints:
 
     def budget(self, key):
         direction = key.split("_")[0]
-        values = {round(self.delays[name][key], 3) for name in self.timed(direction)}
-        if len(values) != 1:
-            fail(f"{self.where()} gives its ports {len(values)} different {key.replace('_', ' ')} delays, "
-                 f"and flat timing checks one for each partition")
-        return values.pop()
+        values = {name: round(self.delays[name][key], 3) for name in self.timed(direction)}
+        if key != "input_max" and len(set(values.values())) != 1:
+            fail(f"{self.where()} gives its ports {len(set(values.values()))} different {key.replace('_', ' ')} "
+                 f"delays, and flat timing checks one for each partition")
+        # The latest input may differ by port (the bank's lookups and BIST inputs). The partition's
+        # own share is the one that most kinds of port get, a kind being the name up to its first '_'.
+        kinds = {}
+        for name, value in values.items():
+            kinds.setdefault(value, set()).add(name.split("_")[0])
+        return max(kinds, key=lambda value: (len(kinds[value]), value))
+
+    def input_exceptions(self):
+        general = self.budget("input_max")
+        return {name: self.input_max(name) for name in self.timed("input") if self.input_max(name) != general}
+
+    def input_max(self, name):
+        return round(self.delays[name]["input_max"], 3)
 
 
 # The flat timing script keeps its own copy of the budgets and reports margins against it, so the
@@ -366,6 +378,49 @@ def flat_budgets(constraints):
 
 
 # Flat timing reports
+
+# Each input port's latest-arrival budget and latest arrival, as flat timing wrote them:
+# {copy: {port: (budget, arrival)}}. Ports with no timed arrival (held by case analysis) read -inf.
+def read_port_budgets(path, copies, problems):
+    if not path.exists():
+        problems.append(f"{path} is missing")
+        return None
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    if not lines or lines[0].split() != ["partition", "port", "budget_ps", "arrival_ps"]:
+        problems.append(f"{path} does not start with the header that flat timing writes")
+        return None
+    rows = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        try:
+            budget, arrival = float(fields[2]), float(fields[3])
+        except (ValueError, IndexError):
+            problems.append(f"{path} line {number}: cannot read '{line.strip()}'")
+            return None
+        if len(fields) != 4 or fields[0] not in copies or not math.isfinite(budget):
+            problems.append(f"{path} line {number}: cannot read '{line.strip()}'")
+            return None
+        rows.setdefault(fields[0], {})[fields[1]] = (budget, arrival)
+    missing = [copy for copy in copies if copy not in rows]
+    if missing:
+        problems.append(f"{path} has no row for {', '.join(missing)}")
+        return None
+    return rows
+
+
+# Flat timing's budget of every input port must equal the SDC's
+def check_port_budgets(path, rows, level, copies, sdc, problems):
+    for copy in copies:
+        for port, (budget, _) in rows[copy].items():
+            name = re.sub(r"\[\d+\]$", "", port)
+            if name not in sdc.ports or name in sdc.held or name in sdc.clock_ports:
+                continue
+            if abs(budget - sdc.input_max(name)) > 0.05:
+                problems.append(f"{path}: flat timing holds {copy}/{port} to {picoseconds(budget)} ps, "
+                                f"but {sdc.where()} gives {picoseconds(sdc.input_max(name))} ps")
+                return False
+    return True
+
 
 def read_budgets(path, copies, problems):
     if not path.exists():
@@ -464,17 +519,30 @@ def measure(build, constraints, problems):
             timing[mode, name] = worst
             copies = [copy for level in PARTITIONS for copy in PARTITIONS[level]["copies"]]
             rows = read_budgets(folder / "budgets.rpt", copies, problems)
-            if rows is None:
+            ports = read_port_budgets(folder / "port_budgets.rpt", copies, problems)
+            if rows is None or ports is None:
                 continue
             for level, info in PARTITIONS.items():
                 sdc = constraints[level][mode]
+                if not check_port_budgets(folder / "port_budgets.rpt", ports, level, info["copies"], sdc, problems):
+                    continue
                 budget = dict(input_max=sdc.budget("input_max"), input_min=sdc.budget("input_min"),
                               output_max=sdc.period - sdc.budget("output_max"))
                 for copy in info["copies"]:
                     margins = rows[copy]
+                    # The latest input is the port with the least margin against its own budget.
+                    timed = {port: value for port, value in ports[copy].items() if math.isfinite(value[1])}
+                    if not timed:
+                        problems.append(f"{folder / 'port_budgets.rpt'} has no timed input of {copy}")
+                        continue
+                    port, (port_budget, arrival) = min(timed.items(), key=lambda item: item[1][0] - item[1][1])
+                    if abs((port_budget - arrival) - margins["input_max"]) > 0.15:
+                        problems.append(f"{folder}: the latest-input margin of {copy} is {fixed(margins['input_max'])} ps "
+                                        f"in budgets.rpt and {fixed(port_budget - arrival)} ps in port_budgets.rpt")
+                        continue
                     measured[level, mode, name, copy] = dict(
                         mean=margins["mean"],
-                        input_max=(budget["input_max"], budget["input_max"] - margins["input_max"], margins["input_max"]),
+                        input_max=(port_budget, arrival, margins["input_max"]),
                         input_min=(budget["input_min"], budget["input_min"] + margins["input_min"], margins["input_min"]),
                         output_max=(budget["output_max"], budget["output_max"] - margins["output_max"], margins["output_max"]),
                     )
@@ -567,8 +635,20 @@ def budget_text(constraints):
                 f"which leaves {picoseconds(period - inputs)} ps inside, and {percent(outputs / period)} outside an "
                 f"output ({picoseconds(outputs)} ps), which leaves {picoseconds(period - outputs)} ps inside")
 
+    def exceptions(sdc):
+        by_value = {}
+        for name, value in sdc.input_exceptions().items():
+            by_value.setdefault(value, []).append(name)
+        if not by_value:
+            return ""
+        parts = [f"{literal(names)} {percent(value / period)} ({picoseconds(value)} ps)"
+                 for value, names in sorted(by_value.items())]
+        return (f" In ``func`` and ``bist``, {spoken(parts)} outside, since they reach the register files' clock "
+                f"gates in the same cycle (``shift`` keeps the partition's share).")
+
+    lookup = bank.input_max("lk_valid")
     bank_to_tracker = tracker.budget("input_max") - (period - bank.budget("output_max"))
-    tracker_to_bank = bank.budget("input_max") - (period - tracker.budget("output_max"))
+    tracker_to_bank = lookup - (period - tracker.budget("output_max"))
     return [
         f"The slice is closed in two levels. The four bank copies (``u_bank0`` to ``u_bank3``) and the tracker "
         f"(``u_tracker``) are hardened as partitions, each against the port budgets of its own SDC "
@@ -584,12 +664,13 @@ def budget_text(constraints):
         f"{picoseconds(bank.uncertainty['hold'])} ps of hold uncertainty, which each partition counts against its "
         f"own share.",
         "",
-        f"A bank gets {shares(bank)}. The tracker gets {shares(tracker)}. A result or victim from a bank must leave "
+        f"A bank gets {shares(bank)}.{exceptions(bank)} The tracker gets {shares(tracker)}.{exceptions(tracker)} "
+        f"A result or victim from a bank must leave "
         f"the bank by {picoseconds(period - bank.budget('output_max'))} ps after the mean clock arrival and reach the "
         f"tracker by {picoseconds(tracker.budget('input_max'))} ps, so the top's wire and buffers between them have "
         f"{picoseconds(bank_to_tracker)} ps. A lookup from the tracker leaves by "
         f"{picoseconds(period - tracker.budget('output_max'))} ps and must reach the bank by "
-        f"{picoseconds(bank.budget('input_max'))} ps, which gives the top {picoseconds(tracker_to_bank)} ps. "
+        f"{picoseconds(lookup)} ps, which gives the top {picoseconds(tracker_to_bank)} ps. "
         f"The earliest input is budgeted at {picoseconds(bank.budget('input_min'))} ps after the mean clock "
         f"arrival in both partitions: every partition input is launched by a flop in a peer or in the top, whose "
         f"clock may lead the receiver's by the spread of the partition feeds (17 ps from the banks to the tracker "

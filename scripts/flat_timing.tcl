@@ -84,6 +84,9 @@ set failures 0
 set partition_means {}
 set table [open $out/budgets.rpt w]
 puts $table [format "%-10s %10s %12s %12s %12s" partition mean_ps input_max input_min output_max]
+# Each input port's latest-arrival budget and latest arrival, for the budget document
+set port_table [open $out/port_budgets.rpt w]
+puts $port_table [format "%-10s %-20s %10s %10s" partition port budget_ps arrival_ps]
 foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
     set times {}
     dict for {pin corners} $latencies {
@@ -98,6 +101,7 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
     lappend partition_means $partition $mean
     set budget [budgets $partition $period]
     set worst [dict create input_max inf input_min inf output_max inf]
+    set port_latest [dict create]
     foreach pin [get_pins $partition/*] {
         set port [get_property $pin lib_pin_name]
         if {$port in {clk}} continue
@@ -111,12 +115,18 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
                 set early [expr {[get_property $leaf arrival_min_rise] - $mean}]
                 dict set worst input_max [expr {min([dict get $worst input_max], [input_max_budget $partition $port $period $mode] - $late)}]
+                if {![dict exists $port_latest $port] || $late > [dict get $port_latest $port]} {
+                    dict set port_latest $port $late
+                }
                 dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budget input_min])}]
             } elseif {$direction eq "output" && $leaf_direction eq "output"} {
                 set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
                 dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budget output_max] - $late)}]
             }
         }
+    }
+    dict for {port late} $port_latest {
+        puts $port_table [format "%-10s %-20s %10.1f %10.1f" $partition $port [input_max_budget $partition $port $period $mode] $late]
     }
     puts $table [format "%-10s %10.1f %12.1f %12.1f %12.1f" $partition $mean \
         [dict get $worst input_max] [dict get $worst input_min] [dict get $worst output_max]]
@@ -127,6 +137,7 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
     }
 }
 close $table
+close $port_table
 
 # Clock across the levels: insertion at the top's registers, each partition's mean against
 # it (at most 5% of the period apart), and the skew over every register of the slice

@@ -214,6 +214,93 @@ detailed_placement
 estimate_parasitics -placement
 set first_mean [register_mean]
 set macro_before [macro_mean $gates]
+
+# Where the register files come before the registers (in the tracker, whose tree is deeper,
+# by 57 ps at SS in run 28), each register file's buffer moves down the tree: it is tried on
+# the input net of the leaf buffer nearest to it and on each net above that one up to the root,
+# and keeps the net that brings its register file's pins nearest the registers' mean arrival.
+# Those nets lie near the register file, so the wire to its buffer stays short.
+proc leaf_buffers {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers > 0 && [string match clkbuf* [$driver getName]]} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+proc pins_mean {pins} {
+    set times [lmap pin $pins {slow_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set moved_buffers 0
+if {$macro_before < $first_mean} {
+    set leaves [leaf_buffers $block]
+    foreach buffer $macro_buffers {
+        set pins {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set gate [$iterm getInst]
+            if {![string match ICG* [[$gate getMaster] getName]]} {
+                error "[$buffer getName] drives [$gate getName], not a clock gate"
+            }
+            foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[string match fakeregfile* [[[$load getInst] getMaster] getName]]} {
+                    lappend pins $load
+                }
+            }
+        }
+        lassign [$buffer getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set taps {}
+        set net [[$best findITerm A] getNet]
+        while {$net ne "NULL" && $net ne $root_net} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+            lappend taps $net
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        lappend taps $root_net
+        set input [$buffer findITerm A]
+        set chosen ""
+        foreach tap $taps {
+            $input disconnect
+            $input connect $tap
+            estimate_parasitics -placement
+            set arrival [pins_mean $pins]
+            if {$chosen eq "" || abs($arrival - $first_mean) < abs($chosen_arrival - $first_mean)} {
+                set chosen $tap
+                set chosen_arrival $arrival
+            }
+        }
+        $input disconnect
+        $input connect $chosen
+        if {$chosen ne $root_net} {
+            incr moved_buffers
+        }
+    }
+    estimate_parasitics -placement
+    set first_mean [register_mean]
+    set macro_before [macro_mean $gates]
+}
 set delays 0
 set stage 0.0
 if {$macro_before > $first_mean} {
@@ -236,7 +323,8 @@ set register_mean [register_mean]
 set macro_after [macro_mean $gates]
 
 set macro_report [open $build/reports/cts_macro_clocks.rpt w]
-puts $macro_report [format "on the root net: registers %.1f ps, register files %.1f ps at SS" $first_mean $macro_before]
+puts $macro_report [format "register files' buffers moved down the tree: %d" $moved_buffers]
+puts $macro_report [format "before root buffers: registers %.1f ps, register files %.1f ps at SS" $first_mean $macro_before]
 puts $macro_report [format "root buffers added ahead of the registers: %d (stage %.1f ps)" $delays $stage]
 puts $macro_report [format "final: registers %.1f ps, register files %.1f ps (%+.1f ps)" $register_mean $macro_after \
     [expr {$macro_after - $register_mean}]]
