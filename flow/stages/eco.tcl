@@ -76,11 +76,7 @@ global_route -start_incremental
 # buffers change threshold flavor, from the partition's pin backwards, one at a time while that
 # brings the partition's registers nearer the top's: RVT to come later, SLVT earlier. A swap
 # moves the arrival less at FF than at SS, so the measure is the larger offset of the two
-# corners. A swap that would clock an early partition after the top's registers, at either
-# corner, is not made: the top's scan inputs reach the partitions with no flop between, and in
-# run 28, with bank 2 brought to +16.3 ps at SS, its earliest input in shift came 16.9 ps before
-# its own mean arrival, against the partitions' 0 ps budget. A flavor keeps the cell's outline
-# and pins, so no wire changes.
+# corners. A flavor keeps the cell's outline and pins, so no wire changes.
 set partitions [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {dir_bank dir_tracker}} continue
     set inst
@@ -124,7 +120,7 @@ if {[llength $partitions]} {
             $buffer setDoNotTouch 0
             replace_cell [$buffer getName] $other
             lassign [feed_cost $inst $top_slow $top_fast] next slow fast
-            if {$next >= $cost || ($flavor eq "R" && max($slow, $fast) > 0)} {
+            if {$next >= $cost} {
                 replace_cell [$buffer getName] $master
                 $buffer setDoNotTouch $held
                 break
