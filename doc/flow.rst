@@ -114,7 +114,7 @@ Routing
 
 Global routing uses M2 to M6 in the partitions and M2 to M7 at the top, with a quarter of each layer kept free for the detailed router. The clock nets lose the tree builder's double-spacing rule first, because incremental routing during repair failed on them with a usage underflow (GRT-0229). Slew and capacitance, then setup and hold, are repaired on the global routes, with the routes updated incrementally. The top routes its clock on M5 to M7, since its branches to the partitions are long and arrivals moved by up to 300 ps on the lower layers. Its global routing stage (``flow/dir_slice/groute.tcl``) repairs slew and setup on the global routes and then routes the whole top again, rather than updating the routes incrementally, because inside incremental routing each buffer that repair inserted set off a legalization of the whole top, and neither slew nor hold repair had ended after half an hour. Hold is repaired at the tree with a 25 ps margin instead. Detailed routing then runs until no violation is left, and every gap in the rows is filled with decap and filler cells of the neighbors' threshold flavor. ASAP7 states no antenna rules, so none are repaired.
 
-After detailed routing the extracted parasitics are read at both corners and setup is repaired once more, with threshold swaps alone (``flow/stages/eco.tcl``), and the driver of each net over its slew limit takes the SLVT flavor of its cell. On the first routed tracker, 106 swaps took setup from -71.7 ps to +5.0 ps. A swapped cell keeps its outline and pins, so no wire changes, and each filler beside a swapped cell takes its new flavor. The swaps are made in a second copy of the routed database, because in the timer's own copy each swap also tore up the cell's wires for global routing. The stage stops if repair does anything else.
+After detailed routing the extracted parasitics are read at both corners and setup is repaired once more, with threshold swaps alone (``flow/stages/eco.tcl``), and the driver of each net over its slew limit takes the SLVT flavor of its cell. On the first routed tracker, 106 swaps took setup from -71.7 ps to +5.0 ps. A swapped cell keeps its outline and pins, so no wire changes, and each filler beside a swapped cell takes its new flavor. The swaps are made in a second copy of the routed database, because in the timer's own copy each swap also tore up the cell's wires for global routing. The stage stops if repair does anything else. The top has an eco stage of its own (``flow/dir_slice/eco.tcl``). Before the setup repair, it changes the flavor of the partitions' feed buffers to bring each partition's registers to the top's, never later (the plan's clock structure). In a partition the eco stage writes each register file's clock arrival against the registers' at SS and FF (``reports/eco_macro_clocks.rpt``), and at the top each feed's offset (``reports/eco_feeds.rpt``). The top's copy differs from the shared stage in the bound alone; the two are to be merged when the partitions are next built.
 
 The GDS is the final DEF streamed by KLayout with the cells' layouts, and at the top with the partitions' GDS merged in. The register files have no layout in the kit, so their cells stay empty.
 

@@ -57,7 +57,7 @@ The slice is closed at 1.176 ns at SS, 0.63 V, 100 C, with 5% OCV, 35 ps setup a
 Clock and reset
 ---------------
 
-The slice has one clock, ``clk``, at 850 MHz in functional operation and BIST and at 100 MHz in scan shift. It has no other clock and no crossing inside. The clock must run while ``rst_n`` is low, since the reset is synchronous. The slice's own tree reaches the top's registers on average 543.5 ps after the ``clk`` pin at SS, 408.6 ps at TT and 331.1 ps at FF (sign-off of run 26 of ``runs/runs.csv``). Over every register of the slice, the partitions' included, the arrivals spread from 479.2 to 552.0 ps at SS and from 285.6 to 336.9 ps at FF (flat timing of run 26). The channel budgets count from the mean arrival at the top's registers, so the chip's tree should balance the slice's pin against the mesh stop's flops with that latency in mind.
+The slice has one clock, ``clk``, at 850 MHz in functional operation and BIST and at 100 MHz in scan shift. It has no other clock and no crossing inside. The clock must run while ``rst_n`` is low, since the reset is synchronous. The slice's own tree reaches the top's registers on average 558.6 ps after the ``clk`` pin at SS, 421.5 ps at TT and 342.6 ps at FF (sign-off of run 28 of ``runs/runs.csv``). Over every register of the slice, the partitions' included, the arrivals spread from 509.3 to 580.3 ps at SS and from 314.4 to 363.7 ps at FF (flat timing of run 28). Inside the partitions, each register file's read and write clocks pass a clock gate (ICGx4_ASAP7_75t_L) that opens only in a cycle that uses the port and stays shut while ``scan_en`` is high, so scan shift leaves the register files' contents as they were. The channel budgets count from the mean arrival at the top's registers, so the chip's tree should balance the slice's pin against the mesh stop's flops with that latency in mind.
 
 ``rst_n`` is active low and must come from a flop clocked by ``clk``, already synchronized. It must stay low for at least 8 cycles. The slice's mesh stop and every agent that caches lines of this slice must be reset together with it, because a reset drops every transaction and leaves the directory empty. After ``rst_n`` rises, the slice takes flits from the first cycle on, holds them in its input buffers while the directory initializes (about 132 cycles), and then serves them. No flit and no credit leaves the slice while ``rst_n`` is low.
 
@@ -98,7 +98,7 @@ BIST is run from configuration packets and needs no test pin. It reports pass or
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that covers the die. The slice's static IR analysis feeds that mesh at points on a regular grid that stands for the SoC's bumps, with each bump fed as several points along the straps under its pad. In that analysis each rail's bumps stand 50 um apart, the VSS grid offset from the VDD grid by half a pitch, each with a 16 um pad, and the chip's own bump pattern must be at least as dense. The slice drew 258.8 mW in the throughput workload at the typical corner (sign-off power of run 26, partitions included). The 3% static IR limit is split as 2.5% for the top's grid and 0.5% inside each partition. The chip's grid up to the slice's mesh is outside that budget. For IR, each 128x64 SRAM draws 2 mW and each 64x64 SRAM 1.5 mW, 67 mW for the 34 macros.
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that covers the die. The slice's static IR analysis feeds that mesh at points on a regular grid that stands for the SoC's bumps, with each bump fed as several points along the straps under its pad. In that analysis each rail's bumps stand 50 um apart, the VSS grid offset from the VDD grid by half a pitch, each with a 16 um pad, and the chip's own bump pattern must be at least as dense. The slice drew 131.1 mW in the throughput workload at the typical corner (sign-off power of run 28, partitions included; 258.8 mW in release 1.0, before the register files' clocks were gated). The 3% static IR limit is split as 2.5% for the top's grid and 0.5% inside each partition. The chip's grid up to the slice's mesh is outside that budget. For IR, each 128x64 SRAM draws 2 mW and each 64x64 SRAM 1.5 mW, 67 mW for the 34 macros.
 
 Hand-off views
 --------------

@@ -494,31 +494,31 @@ Outlines were first sized from the cell estimates at 0.15 um2 for an average cel
 
    * - block
      - cells planned first
-     - cells routed (run 26)
+     - cells routed (run 28)
      - flops
      - die (um)
    * - ``dir_bank``
      - 21,000
-     - 9,161 each
+     - 9,176 each
      - 919
      - 79.5 x 79.7
    * - ``dir_tracker``
      - 22,000
-     - 57,650
+     - 57,882
      - 5,460
      - 82.2 x 162.3
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 33,567
+     - 33,545
      - 4,694
      - 268.7 x 194.7
    * - slice
      - 116,000
-     - 127,861
+     - 128,131
      -
      -
 
-The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,338 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 127,861 routed cells in run 26, fill and taps left out, with the clock trees, repair and hold buffers and the top's channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer. The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,338 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 128,131 routed cells in run 28, fill, decap and taps left out, with the clock trees, the register files' 68 clock gates and 34 clock buffers, repair and hold buffers and the top's 1,415 channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer (127,861 in run 26, release 1.0). The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
 
 The first sizing, from 0.15 um2 for an average cell, gave a 100 x 100 um bank, a 56 x 125 um tracker and a die of about 288 x 240 um. The synthesized areas replaced it.
 
@@ -612,7 +612,7 @@ Flat timing judges every partition's registers against the top's, so each partit
 #. A partition with ``A0 + I > R`` cannot be met by a chain. The largest such excess ``E`` is added ahead of the trunk as ``ceil(E / d)`` more BUFx12 at its root, which delays the top's registers alone, since every spine tap lies ahead of the root. ``R`` is then measured again.
 #. Each chain gets ``N = N0 + round((R - I - A0) / d)`` buffers.
 
-The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``. The chains are sized on estimated wires, and in run 26's flat timing the partitions' registers came 9 to 48 ps before the top's. So the top's eco stage, on the extracted top, changes the threshold flavor of each chain's buffers from the pin backwards, one at a time. RVT makes the partition later and SLVT earlier, and a swap is kept while it brings the larger of the SS and FF offsets nearer zero. A swap moves the arrival less at FF than at SS, so one chain cannot meet both corners. A flavor keeps the cell's outline and pins, so no wire changes (``reports/eco_feed_swaps.rpt``). The stage then writes each partition's pin arrival plus ``I`` against the top's mean at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
+The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``. The chains are sized on estimated wires, and in run 26's flat timing the partitions' registers came 9 to 48 ps before the top's. So the top's eco stage, on the extracted top, changes the threshold flavor of each chain's buffers from the pin backwards, one at a time. RVT makes the partition later and SLVT earlier, and a swap is kept while it brings the larger of the SS and FF offsets nearer zero, unless it would clock an early partition after the top's registers at either corner. The top's scan inputs reach the partitions with no flop between, so a late partition sees them before its own mean arrival: with bank 2 at +16.3 ps at SS, its earliest input in ``shift`` came 16.9 ps before its mean, against the partitions' 0 ps budget (run 28). A swap moves the arrival less at FF than at SS, so one chain cannot meet both corners. A flavor keeps the cell's outline and pins, so no wire changes (``reports/eco_feed_swaps.rpt``). The stage then writes each partition's pin arrival plus ``I`` against the top's mean at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
 
 Power grid
 ----------

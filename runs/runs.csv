@@ -31,3 +31,12 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 26,dir_bank,route,+5.9,0,+2.3,0,0,5992 core,"record 13: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone; earliest input at 0 ps; SIGNOFF PASS (--record)"
 26,dir_tracker,route,+3.6,0,+10.1,0,0,12813 core,"record 13: same make; 38 threshold swaps; SIGNOFF PASS (--record), IR 0.345%"
 26,dir_slice,route,+6.5,0,+14.6,0,0,50325 core,"record 13: same make; rowless bank columns, 2 registers moved into the strip, M7 edge bands, 1,338 repeaters; SIGNOFF PASS (--record); IR 1.833%, sum 2.226%; flat setup +6.2 at SS, hold +2.2 at FF in every mode"
+27,dir_bank,cts,-233.8,-44616.5,,,not routed,,"record 14: trial 1 outside make, register-file clock gates hung on the tree tap nearest the registers' mean, enables on ren_in and wen_in; worst at a gate's enable from lk_kind"
+27,dir_bank,cts,-124.0,-39284.5,+14.7,,not routed,,"record 14: trial 2, ren_in and wen_in tied high; every gate on the root net, register files 18 to 50 ps after the registers at SS; worst BIST address to register file address"
+27,dir_bank,cts,-144.2,-37426.0,+15.0,,not routed,,"record 14: trial 3, registers delayed by two root buffers counted from the registers' shift alone; register files 22.7 ps early"
+27,dir_bank,cts,+35.2,0,+14.9,,not routed,,"record 14: trial 4, lookup inputs at 35% and BIST inputs at 50% outside, root-buffer count from what a buffer takes off the difference; register files 0.2 ps from the registers at SS (commit b0ef727)"
+27,dir_bank,route,+14.0,0,-16.4,,0,,"record 14: make -j3 THREADS=7 signoff on a fresh clone at b0ef727, stopped at the tracker's tree; gates on the root net with 40 to 60 um of low-layer wire, register files 80 ps late at FF; sign-off hold at FF -19.9 ps (lookup addresses)"
+27,dir_bank,route,+62.2,0,+9.8,,0,,"record 14: trial 5 outside make (commit 6ad5d62), a BUFx6f beside each register file fed from the root, one root buffer ahead of the registers; register files +9.8 ps at SS and +17.6 ps at FF; sign-off slack setup +55.8 ps, hold +5.2 ps; power 25.71 mW"
+28,dir_bank,route,+56.5,0,+4.6,0,0,6000.5 core,"record 14: make -j3 THREADS=7 signoff on a fresh clone, started at 6ad5d62, last restarted at c41d4cb; one root buffer ahead of the registers, register files +9.6 ps at SS and +17.4 ps at FF; SIGNOFF PASS (--record); power 25.71 mW, IR 0.235%"
+28,dir_tracker,route,+3.4,0,+3.7,0,0,12861 core,"record 14: same make; BIST inputs at 50% outside, both register-file buffers moved down the tree (register files -35.2 ps at SS after extraction), 41 threshold swaps; SIGNOFF PASS (--record); power 18.25 mW, IR 0.328%"
+28,dir_slice,route,+17.0,0,+14.3,0,0,50428 core,"record 14: same make; feeds by the middle arrival and 14 bounded flavor swaps, 1,415 repeaters; SIGNOFF PASS (--record); power 131.1 mW, IR 0.863%; flat setup +6.8 ps, hold +6.5 ps; flat budget miss in shift at SS, bank 2 earliest input -5.1 ps"

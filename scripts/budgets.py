@@ -643,8 +643,8 @@ def budget_text(constraints):
             return ""
         parts = [f"{literal(names)} {percent(value / period)} ({picoseconds(value)} ps)"
                  for value, names in sorted(by_value.items())]
-        return (f" In ``func`` and ``bist``, {spoken(parts)} outside, since they reach the register files' clock "
-                f"gates in the same cycle (``shift`` keeps the partition's share).")
+        return (f" In ``func`` and ``bist`` the inputs that reach the register files' clock gates in the same "
+                f"cycle get less: {spoken(parts)} outside (``shift`` keeps the partition's share).")
 
     lookup = bank.input_max("lk_valid")
     bank_to_tracker = tracker.budget("input_max") - (period - bank.budget("output_max"))

@@ -33,11 +33,13 @@ for macro in "${macros[@]}"; do
   blackboxes+=(--blackboxed-module "$(basename "$macro" .v)")
 done
 
+# The register files' clock gate is a kit cell, which the RTL instantiates; the project's own model
+# of it (tests/cases/icg_model.v, a latch and an AND) is elaborated with the RTL.
 # Icarus 13 cannot elaborate the RTL itself (variable indices into packed arrays of more than
 # one dimension), so Yosys elaborates it and writes plain Verilog. Every flop and its reset
 # stay as written, and if and case become multiplexers, which pass an unknown select on as X.
 if ! timeout 600 yosys -q -l "$build/elaborate.log" -p "
-    read_slang --top dir_slice ${blackboxes[*]} ${sources[*]} ${macros[*]}
+    read_slang --top dir_slice ${blackboxes[*]} ${sources[*]} ${macros[*]} tests/cases/icg_model.v
     hierarchy -top dir_slice
     proc
     pmuxtree

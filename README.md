@@ -6,45 +6,56 @@ Newquay-DIR is one slice of an SoC's host-device coherence directory: the home a
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the protocol decisions in [doc/protocol.rst](doc/protocol.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
+## Releases
+
+| release | commit | run | what it is | headline figures |
+|---|---|---|---|---|
+| 1.0 | 29f2b0d | 26 | the slice signed off at every level | SIGNOFF PASS at every level and with `--release`; setup +5.9 / +3.6 / +6.5 ps at SS and hold +2.3 / +10.1 / +14.6 ps at FF (`dir_bank` / `dir_tracker` / `dir_slice`); flat setup +6.2 ps, flat hold +2.2 ps, every partition budget met; 258.8 mW at TT in the throughput workload; top IR 1.833%, 2.226% summed |
+| 1.1 | c41d4cb (built; records and checks' fixes after it) | 28 | the register files' clocks gated, for power | SIGNOFF PASS at every level and with `--release`; setup +56.5 / +3.4 / +17.0 ps at SS and hold +4.6 / +3.7 / +14.3 ps at FF; 131.1 mW at TT in the throughput workload (target at most 170 mW); flat setup +6.8 ps, flat hold +6.5 ps; one flat partition budget missed by 5.1 ps (below); top IR 0.863%, 1.191% summed |
+
+Release 1.0 stays buildable from its commit. Release 1.1 changes the RTL after the freeze, for release 1.0's power report: the register files' 68 clock pins, tied to `clk`, took most of the slice's 258.8 mW, and the Liberty charges them on every edge. Record 14 (`runs/14_clock_gating.rst`) gives the estimate, the design, the trials, the results and what is open.
+
 ## Targets and results
 
-**Release 1.0.** Run 26 is one `make -j3 THREADS=7 signoff` from an empty build folder on a fresh clone: it built every level from the RTL, and `dir_bank`, `dir_tracker` and `dir_slice` are each SIGNOFF PASS with `--record`. Flat timing closes in `func`, `bist` and `shift` at SS and FF, and the project's own checks pass. The clone stood at commit 928b17c when the top's stages ran; it began at da129c2, and the commits between change only the top's scripts, the plan and the pending list, none of them read before the top's stages (record 13). On run 26's build, `signoff run signoff/LEVEL.toml --release` passes at all three levels (SIGNOFF PASS, with the lock compared and nothing open; `runs/26_excerpts.txt`).
+**Release 1.1.** Run 28 is `make -j3 THREADS=7 signoff` on a fresh clone with an empty build folder. It built every level from the RTL, signed off `dir_bank`, `dir_tracker` and `dir_slice` with `--record` (each SIGNOFF PASS) and ran the project's own checks. The make was stopped and started again in the same clone four times, each after a commit, and each restart ran only the stages whose inputs' content had changed. Record 14 lists the commits, from 6ad5d62 to c41d4cb, and what each one ran again. On run 28's build, `signoff run signoff/LEVEL.toml --release` passes at all three levels, with the lock compared and nothing open (`runs/28_excerpts.txt`). The sign-off runs inside run 28 ran in a clone without the lock beside it (`lock` not applicable), and the release runs compare it.
 
-The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them. Record 13 (`runs/13_clean_closure.rst`) gives the causes and fixes of this pass, and lists the margins that are thin.
+The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them.
 
-The RTL is frozen at commit 9d80b1e, with one change since for a finding of the closure review (commit 372cd72: the tracker's unread inputs removed, `doc/design_review.rst` case C1). CI runs coverage with the bench and mutants.
+The RTL was frozen at commit 9d80b1e. Release 1.0 changed it once, for a finding of the closure review (commit 372cd72, `doc/design_review.rst` case C1). Release 1.1 changes it for the clock gates (commits 8e33925 and 6ad5d62, cases P1 to P4). CI runs coverage with the bench and mutants.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +5.9 ps, `dir_tracker` +3.6 ps, `dir_slice` +6.5 ps | run 26 |
-| hold at SS and FF | closes | extracted, worst of every mode and corner: `dir_bank` +2.3 ps, `dir_tracker` +10.1 ps, `dir_slice` +14.6 ps, all at FF | run 26 |
-| sign-off | `signoff run` passes at every level | SIGNOFF PASS at `dir_bank`, `dir_tracker` and `dir_slice` | run 26 |
-| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 26 |
+| power | the slice's sign-off power_mw at TT in the throughput workload at most 170 mW (this release) | 131.1 mW: `dir_bank` 25.7 mW (register files 23.4), `dir_tracker` 18.3 mW (register files 6.4), the top's own logic 10.0 mW; release 1.0 258.8 mW; the estimate from the bench's enable activity was 131.7 mW | run 28, `scripts/power_estimate.py` |
+| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +56.5 ps, `dir_tracker` +3.4 ps, `dir_slice` +17.0 ps | run 28 |
+| hold at SS and FF | closes | extracted, worst of every mode and corner: `dir_bank` +4.6 ps, `dir_tracker` +3.7 ps, `dir_slice` +14.3 ps, all at FF | run 28 |
+| sign-off | `signoff run` passes at every level | SIGNOFF PASS at `dir_bank`, `dir_tracker` and `dir_slice` | run 28 |
+| clock gates | the register files' clocks gated in every level's netlist | 68 ICGx4_ASAP7_75t_L, two for each of the 34 register files; worst slack at their enables +74.4 ps setup (tracker, SS) and +68.8 ps hold (bank, FF) | `make gate-timing` on run 28 |
+| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 28 |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
 | BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one, on the RTL and on the bank and tracker netlists | same, and gatesim of both partitions |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 26 |
-| SLVT share | at most 32% of cells | routed: `dir_bank` 24.2%, `dir_tracker` 18.3%, top 7.5% | run 26, routed databases, fill and taps left out |
-| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 26 |
-| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,331 um2, `dir_tracker` 13,337 um2, `dir_slice` 52,309 um2 | run 26 (`goals`) |
-| channels between partitions | at most 12 um | 11.66 um beside the tracker | run 26 (floorplan checker) |
-| scan chains | at most 400 flops | `dir_bank` 154, `dir_tracker` at most 342 in 16 chains, top 392 in twelve; shift pattern 392 cycles | `make scan-map RUN=26`, `make scan-shift` |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.393%, `dir_tracker` 0.345%, top 1.833% with the partitions' power in the same make; sum 2.226% | run 26, `make ir-sum` |
-| flat timing in all three modes with extracted parasitics | closes | setup +6.2 ps at SS in `func` and `bist`; hold +33.7 ps at SS and +2.2 ps at FF in `func` and `bist`, +26.9 ps and +2.2 ps in `shift`; every partition budget met (the tracker's earliest input by 0.8 ps at FF) | `make flat-timing` on run 26 |
-| cells | about 116,000 placed | 127,861 routed, fill and taps left out: `dir_bank` 9,161 each, `dir_tracker` 57,650, top 33,567 with 1,338 channel repeaters | run 26 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 28 |
+| SLVT share | at most 32% of cells | routed: `dir_bank` 22.7%, `dir_tracker` 17.7%, top 7.5% | run 28, routed databases, fill, decap and taps left out |
+| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 28 |
+| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,340 um2, `dir_tracker` 13,385 um2, `dir_slice` 52,414 um2 | run 28 (`goals`) |
+| channels between partitions | at most 12 um | widest 11.83 um | run 28 (floorplan checker) |
+| scan chains | at most 400 flops | longest 392 flops (top); shift pattern 392 cycles | `make maps RUN=28`, `make scan-shift` |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.235%, `dir_tracker` 0.328%, top 0.863%; sum 1.191% | run 28, `make ir-sum` |
+| flat timing in all three modes with extracted parasitics | closes | setup +6.8 ps at SS in `func` and `bist`; hold +35.1 ps at SS and +6.5 ps at FF in `func` and `bist`, +14.6 ps and +6.5 ps in `shift`; every partition budget met but one: in `shift` at SS the top's `scan_in[13]` reaches bank 2 5.1 ps before bank 2's mean clock arrival, against the 0 ps earliest-input budget (open, record 14) | `make flat-timing` on run 28 |
+| cells | about 116,000 placed | 128,131 routed, fill, decap and taps left out: `dir_bank` 9,176 each, `dir_tracker` 57,882, top 33,545 with 1,415 channel repeaters | run 28 |
 
 ## Status
 
-Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`, and run 26 did all of it, the sign-off of every level and the project's own checks in one `make signoff` from an empty build folder. `TRACKER_ENTRIES` is 32, set from the cell counts. `signoff/pending` is empty.
+Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`. Run 28 did all of it, with the sign-off of every level and the project's own checks. `TRACKER_ENTRIES` is 32, set from the cell counts. `signoff/pending` is empty.
 
-What is closed in this pass (record 13): the top register that the global placer left between stacked banks (the bank columns above the strip have no rows, and the clock-tree stage moves any register above the strip down into it), the top's M6 short at bank 2's edge (no M7 along the partitions' east and west edges), and the partitions' earliest-input budget (0 ps after the mean clock arrival, from run 24's flat timing; `doc/budgets_history.rst`).
+What release 1.1 adds (record 14): a clock gate on each register file clock pin, shut while scan shifts (`rtl/clock_gate.sv`). The partitions' clock-tree stage places each register file's gates and its own clock buffer, and brings the register files to the registers' mean arrival; it stops on a register-file clock pin that is not behind a gate of its own. The bank's lookup and BIST inputs and the tracker's BIST inputs have new budgets, for the gates' enables. The top's feeds are sized from the middle arrival, and the top's eco stage brings each partition to the top's registers by threshold swaps, never later. Power is 131.1 mW, from 258.8 mW; in the latency run of the bench it is 100.4 mW, from 254.7 mW (study in record 14).
 
-What is open or thin: flat hold at FF (+2.2 ps), the bank's own hold at FF (+2.3 ps) and the tracker's earliest input (0.8 ps over its budget at FF) have little margin. The partition feed chains are sized from the placement's estimate, and in flat timing the partitions' registers come 9 to 48 ps before the top's, within the flat check's limit of 58.8 ps. The sign-off runs of run 26 ran in a clone without the lock beside it, so they did not compare it (`lock` not applicable); CI and the release runs compare it.
+What is open or thin: flat timing's earliest-input budget in `shift` at SS misses by 5.1 ps at bank 2 (flat hold there +14.6 ps; record 14 gives the cause and the two possible fixes), so `make flat-timing` reports `FLAT FAIL shift slow` and `make signoff` ends with that failure. Setup in the tracker (+3.4 ps) and hold in every level (+3.7 to +14.3 ps) have little margin. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with one change.
 
-The project's own checks in run 26: `make flat-timing`, `make ir-sum`, `make xcheck`, `make scan-shift` and the floorplan checker at every level pass, and every `-bad` twin fails on its planted fault. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`) are generated from run 26.
+The project's own checks in run 28 (record 14): `make flat-timing` fails in `shift` at SS on the budget miss above and passes in the five other mode and corner pairs. `make ir-sum` (1.191% against 3.0%), `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. `make xcheck` failed inside run 28, because its own elaboration had no model of the kit's clock gate; with the project's model added (`tests/xcheck/run.sh`) it passes on run 28's RTL, and `make xcheck-bad` fails as it must, both run on run 28's build from the main checkout. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`, the last with the miss marked) are generated from run 28.
 
-The hand-off views of release 1.0 are those that `make views` built inside run 26, from the clone at commit 928b17c (see above): GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
+The hand-off views of release 1.1 are those that `make views` built inside run 28: GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
 
-The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist), `make check-floorplan`, `make flat-timing`, `make ir-sum` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`) that must fail on a planted fault.
+The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist, and no register file clock pulses while it does), `make check-floorplan`, `make check-macro-clocks`, `make flat-timing`, `make ir-sum` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`; `scan-shift` has two) that must fail on a planted fault.
 
 ## Tools
 
@@ -62,7 +73,11 @@ CI runs this on every landing (`.ci/run`). It runs `signoff run signoff/dir_slic
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs every entry of the run list in `design.json` |
 | `make model` | the Murphi models (outside CI) |
-| `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation, with `-bad` twins that must fail |
+| `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation, with `-bad` twins that must fail; `make scan-shift-gates-bad` opens every register file's clock gate during shift and must fail |
+| `make check-macro-clocks`, `make check-macro-clocks-bad` | the clock-tree stage's register-file clock check on the placed bank, and the two faults it must stop on |
+| `make gate-timing` | worst setup and hold slack at the register files' clock-gate enables, every level, mode and corner, from the sign-off runs (after `make flat-timing`) |
+| `scripts/enable_activity.sh`, `scripts/power_estimate.py` | register-file enable activity in runs of the bench, and the power estimate from it |
+| `signoff/studies/LEVEL_latency.toml` | the sign-off power of a level in the bench's latency run, a study run with `signoff run ... --only power --out DIR` |
 | `make place-LEVEL`, `make report-LEVEL` | the flow of one level through placement, and its placed timing in every mode |
 | `make gds-LEVEL`, `make abstract-LEVEL` | the flow through clock tree, routing, repair on the extracted database and GDS, and a level's LEF and Liberty (the slice's own for `dir_slice`) |
 | `make power-sources` | the top's supply feed points for sign-off, from its final DEF |
@@ -79,7 +94,7 @@ Every figure of `make signoff` repeats exactly at a fixed thread count. The reco
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/macros/` holds our own models of the two register files |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, locked with its pending list |
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | ORFS synthesis settings, the SDC of each level, and our own OpenROAD stages |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
