@@ -26,7 +26,7 @@ Which bank and window the figures use. The bank level's power is that of ``dut.u
      - 258.8
      - 131.7
 
-With each bank's own activity in place of four copies of bank 0's, the slice would come to 126.5 mW. The target of 170 mW is therefore within reach of the register files alone. Logic registers were not gated. The release 1.0 power report puts 2.97 mW in the transaction table's 2,768 flops and 1.11 mW in the evict slots' 1,040, and less than 0.6 mW in each of the top's queues and the configuration registers. The tracker's whole clock tree takes 4.56 mW. Gating them would save part of those few mW, and the tree builder would then have to balance gated branches, which the tool notes put at 84 to 330 ps of skew.
+With each bank's own activity in place of four copies of bank 0's, the slice would come to 126.5 mW. The target of 170 mW is therefore within reach of the register files alone. Logic registers were not gated. Run 26's sign-off power report of the tracker (``power/instances.tsv``) puts 2.97 mW in the transaction table's 2,768 flops and 1.11 mW in the evict slots' 1,040, and less than 0.6 mW in each of the top's queues and the configuration registers. The tracker's whole clock tree takes 4.56 mW. Gating them would save part of those few mW, and the tree builder would then have to balance gated branches, which ``signoff help closing`` reports at 84 to 330 ps of skew on other designs.
 
 Result
 ------
@@ -190,7 +190,7 @@ Project checks of run 28
 Release runs
 ------------
 
-On run 28's build, from the main checkout (with the lock beside it), ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``: @@RELEASE@@
+On run 28's build, from the main checkout (with the lock beside it), ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``: SIGNOFF PASS at ``dir_bank`` (29 passed), ``dir_tracker`` (29 passed) and ``dir_slice`` (30 passed), with the lock compared, ``record`` against the ``runs/signoff.csv`` that run 28 wrote, and nothing open (``runs/28_excerpts.txt``). The partitions' release runs ran after the last restart of run 28 had run their eco stages again. A CI dry run (``.ci/run``, empty HOME, ``CI_THREADS=8``) on a clean clone of 02ece7c passed in 606 s.
 
 Thin and open
 -------------
