@@ -173,7 +173,7 @@ Release 1.0's top sized each partition's feed chain from the late (derated) arri
 
 In run 28 the top's tree sized the feeds with the middle arrival (``reports/cts_feeds.rpt``). On extracted wires the partitions were still 13.7 to 39.6 ps early at SS and 1.2 to 30.9 ps early at FF (``reports/eco_feed_swaps.rpt``). The first eco pass swapped toward the larger offset's zero and brought bank 2 to +16.3 ps at SS and -16.3 ps at FF. Flat timing in ``shift`` at SS then found the top's ``scan_in[13]`` reaching bank 2's scan chain 16.9 ps before bank 2's own mean arrival, against the partitions' earliest-input budget of 0 ps. Flat hold there was +1.6 ps. The top's scan inputs reach the partitions with no flop between, so a partition clocked after the top sees them early. The swaps were therefore bounded: none may clock an early partition after the top's registers at either corner (commit 4bb3b45, moved into the top's own eco stage by c41d4cb). After the bounded pass, 14 feed swaps left the partitions at -14.1 to -0.3 ps at SS and -22.0 to -1.2 ps at FF (eco's measure). In flat timing they were -13.9 to +4.3 ps at SS and -20.4 to -2.1 ps at FF (release 1.0: -48.0 to -23.3 and -31.0 to -9.2).
 
-Open: flat timing's earliest-input budget in ``shift`` at SS. The same input still comes 5.1 ps before bank 2's mean arrival, by the flat script's measure (``make flat-timing``: ``FLAT FAIL shift slow``, one budget miss; ``doc/budgets.rst`` marks it). Flat hold at that endpoint is +14.6 ps, and flat setup and hold pass in every mode and corner. The script compares an input's early arrival with the middle of the partition's early and late mean arrival. The input delay counts from the top's reference register's early, derated arrival, about 5% of the top's 559 ps latency (28 ps) before its middle. Run 26 passed only because its banks were 28 to 48 ps early. Two fixes are open: keep each partition at least that far before the top's registers in the feed swaps, or compare like with like in the flat check, early arrival with the partition's early mean. Neither was made in this run. The first needs the top's sign-off again, and the second would change a check after it failed; both are written down for the next pass.
+Open: flat timing's earliest-input budget in ``shift`` at SS. The same input still comes 5.1 ps before bank 2's mean arrival, by the flat script's measure (``make flat-timing``: ``FLAT FAIL shift slow``, one budget miss; ``doc/budgets.rst`` marks it). Flat hold at that endpoint is +14.6 ps, and flat setup and hold pass in every mode and corner. The script compares an input's early arrival with the middle of the partition's early and late mean arrival. The input delay counts from the early, derated arrival of the top's reference register. In the flat path report of this input (shift, SS), that arrival is 519.1 ps, 39.5 ps before the top's mean of 558.6 ps. The input then reaches bank 2's pin at 554.6 ps, after the top's port buffer at 554.2 ps, against bank 2's mean of 559.7 ps. Run 26 passed only because its banks were 28 to 48 ps early. Two fixes are open: keep each partition early enough against the top's registers in the feed swaps, or compare like with like in the flat check, early arrival with the partition's early mean. Neither was made in this run. The first needs the top's sign-off again, and the second would change a check after it failed; both are written down for the next pass.
 
 Project checks of run 28
 ------------------------
