@@ -1,5 +1,6 @@
 # The top's eco stage. It is the partitions' (flow/stages/eco.tcl) with one change: no feed swap
-# makes an early partition later than the top's registers (see the feeds below). The shared
+# makes an early partition later than the top's registers, or brings its earliest input too near
+# its registers' clock (see the feeds below). The shared
 # stage keeps release 1.1's first version, so that the partitions' stages stay as they were built.
 #
 # Setup repair on the routed database with extracted parasitics, by threshold swaps alone.
@@ -58,6 +59,31 @@ proc insertion {master corner} {
 proc feed_offset {inst corner top} {
     return [expr {[feed_pin $inst $corner] + [insertion [[$inst getMaster] getName] $corner] - $top}]
 }
+# The earliest arrival at any of a partition's inputs at a corner, in ps, against the mean
+# arrival at its own registers (feed pin plus its mean insertion delay).
+proc input_margin {inst corner} {
+    sta::worst_slack_cmd max
+    set earliest inf
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
+        set vertex [lindex [$pin vertices] 0]
+        if {$vertex eq ""} continue
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge min]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+                    set earliest [expr {min($earliest, [$path arrival] * 1e12)}]
+                }
+            }
+            $paths finish
+        }
+    }
+    if {$earliest == inf} {
+        error "no input of [$inst getName] has an arrival at $corner"
+    }
+    return [expr {$earliest - [feed_pin $inst $corner] - [insertion [[$inst getMaster] getName] $corner]}]
+}
 
 proc report_eco {file} {
     report_worst_slack -max -digits 1 > $file
@@ -83,8 +109,16 @@ global_route -start_incremental
 # corners. A swap that would clock an early partition after the top's registers, at either
 # corner, is not made: the top's scan inputs reach the partitions with no flop between, and in
 # run 28, with bank 2 brought to +16.3 ps at SS, its earliest input in shift came 16.9 ps before
-# its own mean arrival, against the partitions' 0 ps budget. A flavor keeps the cell's outline
-# and pins, so no wire changes.
+# its own mean arrival, against the partitions' 0 ps budget. Nor is one that brings any input of
+# the partition less than least_input ps after its registers' mean arrival, at either corner.
+# This session's measure differs from flat timing's: in run 28 it put bank 2's earliest input
+# (scan_in[1], from the top's scan_in[13]) 5.6 ps after bank 2's registers at SS, where flat
+# timing found it 5.1 ps before them. The bank's registers read 4.7 ps earlier here (the
+# abstract's mean insertion delay, against the flat bank behind the top's clock slew), and the
+# input 6.0 ps later (the input delay counts from the top's register nearest the mean here, and
+# from one among all the slice's registers in flat timing). The 20 ps cover those 10.7 ps and
+# leave 9 ps of the budget. A flavor keeps the cell's outline and pins, so no wire changes.
+set least_input 20
 set partitions [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {dir_bank dir_tracker}} continue
     set inst
@@ -98,7 +132,8 @@ if {[llength $partitions]} {
     set top_slow [top_mean $block slow]
     set top_fast [top_mean $block fast]
     puts $feed_log [format "top registers' mean arrival: %.1f ps at SS, %.1f ps at FF" $top_slow $top_fast]
-    puts $feed_log [format "%-9s %7s %9s %9s %6s %9s %9s" partition buffers SS_before FF_before swaps SS_after FF_after]
+    puts $feed_log [format "%-9s %7s %9s %9s %6s %9s %9s %9s %9s" partition buffers SS_before FF_before swaps SS_after FF_after \
+        SS_input FF_input]
     foreach inst $partitions {
         set name [string map {/ _} [$inst getName]]
         set chain {}
@@ -128,7 +163,8 @@ if {[llength $partitions]} {
             $buffer setDoNotTouch 0
             replace_cell [$buffer getName] $other
             lassign [feed_cost $inst $top_slow $top_fast] next slow fast
-            if {$next >= $cost || ($flavor eq "R" && max($slow, $fast) > 0)} {
+            if {$next >= $cost || ($flavor eq "R" && (max($slow, $fast) > 0
+                    || min([input_margin $inst slow], [input_margin $inst fast]) < $least_input))} {
                 replace_cell [$buffer getName] $master
                 $buffer setDoNotTouch $held
                 break
@@ -139,8 +175,8 @@ if {[llength $partitions]} {
             set fast_after $fast
             incr swapped
         }
-        puts $feed_log [format "%-9s %7d %9.1f %9.1f %6d %9.1f %9.1f" [$inst getName] $length \
-            $slow_before $fast_before $swapped $slow_after $fast_after]
+        puts $feed_log [format "%-9s %7d %9.1f %9.1f %6d %9.1f %9.1f %9.1f %9.1f" [$inst getName] $length \
+            $slow_before $fast_before $swapped $slow_after $fast_after [input_margin $inst slow] [input_margin $inst fast]]
     }
     close $feed_log
     report_eco $build/reports/eco_after_feeds.rpt
@@ -238,14 +274,14 @@ if {[llength $macro_pins]} {
 # Each partition's feed after the repair, at SS and FF
 if {[llength $partitions]} {
     set feeds [open $build/reports/eco_feeds.rpt w]
-    puts $feeds [format "%-9s %-6s %9s %9s %9s %9s %9s" partition corner pin insertion registers top offset]
+    puts $feeds [format "%-9s %-6s %9s %9s %9s %9s %9s %9s" partition corner pin insertion registers top offset input]
     foreach corner {slow fast} {
         set top [top_mean $block $corner]
         foreach inst $partitions {
             set pin [feed_pin $inst $corner]
             set insertion [insertion [[$inst getMaster] getName] $corner]
-            puts $feeds [format "%-9s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f" [$inst getName] $corner $pin $insertion \
-                [expr {$pin + $insertion}] $top [expr {$pin + $insertion - $top}]]
+            puts $feeds [format "%-9s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" [$inst getName] $corner $pin $insertion \
+                [expr {$pin + $insertion}] $top [expr {$pin + $insertion - $top}] [input_margin $inst $corner]]
         }
     }
     close $feeds
