@@ -612,7 +612,7 @@ Flat timing judges every partition's registers against the top's, so each partit
 #. A partition with ``A0 + I > R`` cannot be met by a chain. The largest such excess ``E`` is added ahead of the trunk as ``ceil(E / d)`` more BUFx12 at its root, which delays the top's registers alone, since every spine tap lies ahead of the root. ``R`` is then measured again.
 #. Each chain gets ``N = N0 + round((R - I - A0) / d)`` buffers.
 
-The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``. The chains are sized on estimated wires, and in run 26's flat timing the partitions' registers came 9 to 48 ps before the top's. So the top's eco stage, on the extracted top, changes the threshold flavor of each chain's buffers from the pin backwards, one at a time. RVT makes the partition later and SLVT earlier, and a swap is kept while it brings the larger of the SS and FF offsets nearer zero, unless it would clock an early partition after the top's registers at either corner. The top's scan inputs reach the partitions with no flop between, so a late partition sees them before its own mean arrival: with bank 2 at +16.3 ps at SS, its earliest input in ``shift`` came 16.9 ps before its mean, against the partitions' 0 ps budget (run 28). A swap moves the arrival less at FF than at SS, so one chain cannot meet both corners. A flavor keeps the cell's outline and pins, so no wire changes (``reports/eco_feed_swaps.rpt``). The stage then writes each partition's pin arrival plus ``I`` against the top's mean at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
+The top's clock tree stage writes these figures to ``reports/cts_feeds.rpt``. The chains are sized on estimated wires, and in run 26's flat timing the partitions' registers came 9 to 48 ps before the top's. So the top's eco stage, on the extracted top, changes the threshold flavor of each chain's buffers from the pin backwards, one at a time. RVT makes the partition later and SLVT earlier, and a swap is kept while it brings the larger of the SS and FF offsets nearer zero, unless it would clock an early partition after the top's registers at either corner, or bring any of the partition's inputs less than 20 ps after its registers' mean arrival at either corner. The top's scan inputs reach the partitions with no flop between, so a late partition sees them before its own mean arrival: with bank 2 at +16.3 ps at SS, its earliest input in ``shift`` came 16.9 ps before its mean, against the partitions' 0 ps budget (run 28). With bank 2 bounded at the top's registers, the same input still came 5.1 ps before its mean in flat timing, where the eco stage's own measure read it 5.6 ps after: the stage reads the bank's registers 4.7 ps earlier and the input 6.0 ps later than flat timing does, so its 20 ps bound leaves about 9 ps of the budget. A swap moves the arrival less at FF than at SS, so one chain cannot meet both corners. A flavor keeps the cell's outline and pins, so no wire changes (``reports/eco_feed_swaps.rpt``). The stage then writes each partition's pin arrival plus ``I`` against the top's mean at SS and FF (``reports/eco_feeds.rpt``). Run 21 took ``I`` from the max_clock_tree_path of the partitions' timing views, which had been written without parasitics (136 ps for the tracker at SS, where the routed tracker has 228 ps), so it clocked the tracker 64 ps after the top's registers.
 
 Power grid
 ----------

@@ -74,12 +74,13 @@ $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),global,sc
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),place,global,build/$(level)/global.odb,flow/$(level)/$(level).sdc flow/stages/place_checks.tcl)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_report,$(level))))
 
-# Clock tree, global route with repair, detailed route and fill, repair on the extracted
-# routed database, then the GDS
+# Clock tree, global route with repair, detailed route and fill, slew repair (drv) and setup
+# repair (eco) on the extracted routed database, then the GDS
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),cts,place,build/$(level)/place.odb,flow/$(level)/$(level).sdc flow/stages/macro_clocks.tcl)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),groute,cts,build/$(level)/cts.odb,flow/$(level)/$(level).sdc)))
 $(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),route,groute,build/$(level)/groute.odb,flow/$(level)/$(level).sdc)))
-$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),eco,route,build/$(level)/route.odb,flow/$(level)/$(level).sdc)))
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),drv,route,build/$(level)/route.odb,flow/$(level)/$(level).sdc)))
+$(foreach level,dir_bank dir_tracker,$(eval $(call flow_stage,$(level),eco,drv,build/$(level)/drv.odb,flow/$(level)/$(level).sdc)))
 
 define flow_gds
 build/$(1)/final.gds: build/$(1)/eco.odb scripts/gds.sh $(2)

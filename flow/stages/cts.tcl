@@ -88,7 +88,13 @@ proc tree_root {clock_net} {
 lassign [tree_root $clock_net] root root_net
 set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
-foreach inst [lsort -unique [lmap {gate pin} $gates {$pin getInst}]] {
+# Taken in the order of their names: sorted as handles, the order followed memory addresses, and
+# run 30's tracker came out of this stage other than run 28's from the same inputs.
+set macro_insts [dict create]
+foreach {gate pin} $gates {
+    dict set macro_insts [[$pin getInst] getName] [$pin getInst]
+}
+foreach inst [lmap name [lsort [dict keys $macro_insts]] {dict get $macro_insts $name}] {
     set name [string map {/ _} [$inst getName]]
     set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$name]
     set net [odb::dbNet_create $block clk_macro_$name]

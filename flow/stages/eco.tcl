@@ -2,8 +2,9 @@
 # Repair at global routing sees estimated wires, and a few paths lose up to 20 ps to the
 # routed ones. A cell of another threshold flavor has the same outline and pins, so the
 # wires stay as they are. Only the fillers are placed again, to match the new implants.
+# A partition's routed database comes from its slew repair (drv.tcl).
 source flow/stages/level.tcl
-read_db $build/route.odb
+read_db $build/drv.odb
 source flow/stages/setup.tcl
 
 set ::env(SIGNOFF_MODE) flow
@@ -246,7 +247,7 @@ if {[llength $partitions]} {
 # The swaps go into a second copy of the routed database. In the timer's own copy, each swap
 # also tore up the wires of the cell's nets for global routing, which tracks the cell.
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $build/route.odb
+odb::read_db $copy $build/drv.odb
 set copy_block [[$copy getChip] getBlock]
 
 # A filler beside a swapped cell takes its new flavor, so that no filler is left as a sliver
