@@ -6,7 +6,7 @@
 # which the eco stage's flavor swaps cannot mend. Where the extracted routed design has a slew
 # violator, this stage repairs it: repair_design on the extracted wires, only the new and resized
 # cells placed, then the whole design routed again and filled, and the stage stops if any
-# violator is left. With no violator the routed database passes on unchanged.
+# violator is left. With no violator the routed database is copied on unchanged.
 source flow/stages/level.tcl
 read_db $build/route.odb
 source flow/stages/setup.tcl
@@ -18,21 +18,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Via resistances of the platform's RC table, which the technology LEF leaves out, as in the
-# eco stage. They are put back before the database is written, since the eco stage writes its
-# copy with the technology's own values.
+# eco stage, for extraction only: the database is written with the technology's own values.
 set via_resistance {}
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     set object [[ord::get_db_tech] findLayer $layer]
-    lappend via_resistance $object [$object getResistance]
-    $object setResistance $ohms
+    lappend via_resistance $object [$object getResistance] $ohms
 }
-proc write_stage {build} {
-    foreach {object ohms} $::via_resistance {
-        $object setResistance $ohms
+proc via_resistance {column} {
+    foreach {object own table} $::via_resistance {
+        $object setResistance [expr {$column eq "table" ? $table : $own}]
     }
-    write_db $build/drv.odb
-    write_def $build/drv.def
 }
+via_resistance table
 define_process_corner -ext_model_index 0 X
 proc extract {build} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -47,9 +44,13 @@ set before [sta::max_slew_violation_count]
 set listing [open $build/reports/drv_summary.rpt w]
 puts $listing "slew violators on the routed wires: $before"
 
+# Extraction rewrites the wires that it reads (run 31's bank, written from this session after
+# extraction, failed sign-off's routing, DRC and LVS checks), so no database is written from a
+# session after an extraction: with no violator the routed database is copied unchanged.
 if {$before == 0} {
     close $listing
-    write_stage $build
+    file copy -force $build/route.odb $build/drv.odb
+    file copy -force $build/route.def $build/drv.def
     exit
 }
 
@@ -143,7 +144,12 @@ if {![design_is_routed]} {
     error "the design has unrouted nets after the slew repair"
 }
 
-# The repaired design on its new extracted wires
+# The repaired design is written before its wires are extracted, and takes the stage's name only
+# if no violator is left.
+via_resistance own
+write_db $build/drv_candidate.odb
+write_def $build/drv_candidate.def
+via_resistance table
 extract $build
 report_check_types -max_slew -max_capacitance -violators > $build/reports/drv_after.rpt
 set after [sta::max_slew_violation_count]
@@ -157,4 +163,5 @@ if {$violations > 0} {
 if {$after > 0} {
     error "$after slew violators remain after the repair on routed wires"
 }
-write_stage $build
+file rename -force $build/drv_candidate.odb $build/drv.odb
+file rename -force $build/drv_candidate.def $build/drv.def
