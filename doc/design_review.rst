@@ -147,6 +147,16 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - Channel repeaters after repair at global routing, placed and held, as the plan's floorplan section describes.
      - ``signoff`` electrical check of the top
+   * - C5
+     - With the top's feed swaps bringing each partition up to the top's registers, the top's ``scan_in[13]``, which reaches bank 2's scan chain with no flop between, came 5.1 ps before bank 2's mean clock arrival in ``shift`` at SS, against the partitions' earliest-input budget of 0 ps (run 28).
+     - serious
+     - No feed swap may bring any input of a partition less than 20 ps after its registers' mean arrival by the top's eco stage's own measure, which read 10.7 ps more than flat timing on run 28 (record 15).
+     - ``make flat-timing`` (the budget table of every mode and corner), ``reports/eco_feed_swaps.rpt`` of the top
+   * - C6
+     - Detailed routing does not repeat from run to run. From the same inputs as run 28, run 30's tracker routed one net of 25 loads so that ten pins reached 333 ps of slew against 320, behind an SLVT driver that the eco stage's flavor swaps cannot speed up, and it failed sign-off's electrical check.
+     - serious
+     - A slew stage on each routed partition's extracted wires repairs any violator and routes the design again, and stops if one is left (``flow/stages/drv.tcl``). The clock-tree stage no longer orders the register files by their handles' addresses.
+     - the slew stage's own stop, ``reports/drv_summary.rpt``, the ``signoff`` electrical check of each partition
    * - P1
      - The power target assumed that all of a register file's 6.7 mW is clock energy. The Liberty charges 4.58 mW a macro on its two clock pins at 850 MHz, and the limits add a fixed 2.0 mW (1.5 mW for a 64x64) for IR, so only about 156 mW of the slice's 258.8 mW can be gated. The throughput run keeps two banks busy, so a target of 130 mW could not be met.
      - serious

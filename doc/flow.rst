@@ -114,7 +114,7 @@ Routing
 
 Global routing uses M2 to M6 in the partitions and M2 to M7 at the top, with a quarter of each layer kept free for the detailed router. The clock nets lose the tree builder's double-spacing rule first, because incremental routing during repair failed on them with a usage underflow (GRT-0229). Slew and capacitance, then setup and hold, are repaired on the global routes, with the routes updated incrementally. The top routes its clock on M5 to M7, since its branches to the partitions are long and arrivals moved by up to 300 ps on the lower layers. Its global routing stage (``flow/dir_slice/groute.tcl``) repairs slew and setup on the global routes and then routes the whole top again, rather than updating the routes incrementally, because inside incremental routing each buffer that repair inserted set off a legalization of the whole top, and neither slew nor hold repair had ended after half an hour. Hold is repaired at the tree with a 25 ps margin instead. Detailed routing then runs until no violation is left, and every gap in the rows is filled with decap and filler cells of the neighbors' threshold flavor. ASAP7 states no antenna rules, so none are repaired.
 
-After detailed routing, a partition's slew is checked on its extracted wires (``flow/stages/drv.tcl``). The detailed router does not repeat from run to run here (run 30's tracker came out of routing with other wires than run 28's), and in run 30 a net that it ran long left ten pins of the tracker at up to 333 ps against the kit's 320, behind an SLVT BUFx6f that no flavor swap can speed up. Where a violator is found, the stage repairs it with ``repair_design`` at a 10% margin, places only the new and resized cells, routes the whole design again and fills it, and stops if a violator is left; routing only the changed nets with the other wires kept made the router take up every net again over the old wires. With no violator it passes the routed database on. Then the extracted parasitics are read at both corners and setup is repaired once more, with threshold swaps alone (``flow/stages/eco.tcl``), and the driver of each net over its slew limit takes the SLVT flavor of its cell. On the first routed tracker, 106 swaps took setup from -71.7 ps to +5.0 ps. A swapped cell keeps its outline and pins, so no wire changes, and each filler beside a swapped cell takes its new flavor. The swaps are made in a second copy of the routed database, because in the timer's own copy each swap also tore up the cell's wires for global routing. The stage stops if repair does anything else. The top has an eco stage of its own (``flow/dir_slice/eco.tcl``). Before the setup repair, it changes the flavor of the partitions' feed buffers to bring each partition's registers to the top's, never later, and never so late that an input of the partition comes less than 20 ps after its registers' mean arrival (the plan's clock structure). In a partition the eco stage writes each register file's clock arrival against the registers' at SS and FF (``reports/eco_macro_clocks.rpt``), and at the top each feed's offset (``reports/eco_feeds.rpt``). The top's copy differs from the shared stage in these two bounds alone; the two are to be merged when the partitions are next built.
+After detailed routing, a partition's slew is checked on its extracted wires (``flow/stages/drv.tcl``). The detailed router does not repeat from run to run here (run 30's tracker came out of routing with other wires than run 28's), and in run 30 a net that it ran long left ten pins of the tracker at up to 333 ps against the kit's 320, behind an SLVT BUFx6f that no flavor swap can speed up. Where a violator is found, the stage repairs it with ``repair_design`` at a 10% margin, places only the new and resized cells, routes the whole design again and fills it, and stops if a violator is left; routing only the changed nets with the other wires kept made the router take up every net again over the old wires. With no violator it copies the routed database on unchanged. It writes no database from a session that has extracted the design, since the extraction rewrites the wires it reads: run 31's bank, written so, failed sign-off's routing, DRC and LVS checks. On run 30's routed tracker the stage found ten violators, added four buffers and left none, in 68 minutes at 4 threads (record 15). Then the extracted parasitics are read at both corners and setup is repaired once more, with threshold swaps alone (``flow/stages/eco.tcl``), and the driver of each net over its slew limit takes the SLVT flavor of its cell. On the first routed tracker, 106 swaps took setup from -71.7 ps to +5.0 ps. A swapped cell keeps its outline and pins, so no wire changes, and each filler beside a swapped cell takes its new flavor. The swaps are made in a second copy of the routed database, because in the timer's own copy each swap also tore up the cell's wires for global routing. The stage stops if repair does anything else. The top has an eco stage of its own (``flow/dir_slice/eco.tcl``). Before the setup repair, it changes the flavor of the partitions' feed buffers to bring each partition's registers to the top's, never later, and never so late that an input of the partition comes less than 20 ps after its registers' mean arrival (the plan's clock structure). In a partition the eco stage writes each register file's clock arrival against the registers' at SS and FF (``reports/eco_macro_clocks.rpt``), and at the top each feed's offset (``reports/eco_feeds.rpt``). The top's copy differs from the shared stage in these two bounds, and in starting from the routed database, since the top has no slew stage; the two are to be merged when the partitions are next built.
 
 The GDS is the final DEF streamed by KLayout with the cells' layouts, and at the top with the partitions' GDS merged in. The register files have no layout in the kit, so their cells stay empty.
 

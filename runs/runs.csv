@@ -40,3 +40,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 28,dir_bank,route,+56.5,0,+4.6,0,0,6000.5 core,"record 14: make -j3 THREADS=7 signoff on a fresh clone, started at 6ad5d62, last restarted at c41d4cb; one root buffer ahead of the registers, register files +9.6 ps at SS and +17.4 ps at FF; SIGNOFF PASS (--record); power 25.71 mW, IR 0.235%"
 28,dir_tracker,route,+3.4,0,+3.7,0,0,12861 core,"record 14: same make; BIST inputs at 50% outside, both register-file buffers moved down the tree (register files -35.2 ps at SS after extraction), 41 threshold swaps; SIGNOFF PASS (--record); power 18.25 mW, IR 0.328%"
 28,dir_slice,route,+17.0,0,+14.3,0,0,50428 core,"record 14: same make; feeds by the middle arrival and 14 bounded flavor swaps, 1,415 repeaters; SIGNOFF PASS (--record); power 131.1 mW, IR 0.863%; flat setup +6.8 ps, hold +6.5 ps; flat budget miss in shift at SS, bank 2 earliest input -5.1 ps"
+29,dir_slice,route,+17.0,0,+14.3,0,0,50428 core,"record 15: trial on a copy of run 28's build at 6d241f7, the top's eco stage and later only; feed swaps bounded by each partition's earliest input (20 ps), one swap on bank 2 where run 28 kept four; flat timing passes in every mode (bank 2's earliest input +13.8 ps in shift at SS); top sign-off fails levels and record only, because the trial's makes rewrote the partitions' GDS and views"
+30,dir_bank,route,+56.5,0,+4.6,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at 6d241f7, stopped in its checks after flat timing; every database equal to run 28's; SIGNOFF PASS (--record); power 25.71 mW"
+30,dir_tracker,route,+2.4,0,+4.0,0,0,12861 core,"record 15: same make; clock-tree database other than run 28's from the same inputs, 40 threshold swaps; SIGNOFF FAIL electrical: 10 pins at up to 331.8 ps slew at SS on one net behind an SLVT BUFx6f; power 18.25 mW, IR 0.327%"
+30,dir_slice,route,+13.0,0,+19.1,0,0,50428 core,"record 15: same make; 31 threshold swaps, bank 2 bounded at -13.2 ps at SS by its earliest input; SIGNOFF FAIL levels only (tracker not signed off); power 131.11 mW, IR 0.863%; flat timing passes in every mode, setup +6.0 ps, hold +6.7 ps, bank 2's earliest input +7.5 ps in shift at SS"
+31,dir_bank,route,,,,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at 5637641; the slew stage found no violator but wrote its database after extracting it, which rewrote the wires: SIGNOFF FAIL routing, drc, lvs; stopped with the tracker at global routing"

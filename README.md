@@ -79,7 +79,7 @@ CI runs this on every landing (`.ci/run`). It runs `signoff run signoff/dir_slic
 | `scripts/enable_activity.sh`, `scripts/power_estimate.py` | register-file enable activity in runs of the bench, and the power estimate from it |
 | `signoff/studies/LEVEL_latency.toml` | the sign-off power of a level in the bench's latency run, a study run with `signoff run ... --only power --out DIR` |
 | `make place-LEVEL`, `make report-LEVEL` | the flow of one level through placement, and its placed timing in every mode |
-| `make gds-LEVEL`, `make abstract-LEVEL` | the flow through clock tree, routing, repair on the extracted database and GDS, and a level's LEF and Liberty (the slice's own for `dir_slice`) |
+| `make gds-LEVEL`, `make abstract-LEVEL` | the flow through clock tree, routing, slew repair (partitions) and setup repair on the extracted database and GDS, and a level's LEF and Liberty (the slice's own for `dir_slice`) |
 | `make power-sources` | the top's supply feed points for sign-off, from its final DEF |
 | `make views` | the hand-off views of every level: GDS, netlist, SPEF and the SDC of each mode, with the LEF and Liberty of every level |
 | `make signoff` | every level from the RTL to GDS, the sign-off of each level with `--record`, and the project's own checks (hours); `make signoff-LEVEL` signs off one level |
@@ -87,7 +87,7 @@ CI runs this on every landing (`.ci/run`). It runs `signoff run signoff/dir_slic
 | `make maps RUN=n`, `make budgets RUN=n` | the scan and BIST maps and the partition budgets in `doc/`, from the routed databases and the flat timing of run `n` (`make budgets` needs the Debian package `python3-tk`) |
 | `make check-floorplan` | floorplan and scan targets on the placed partitions |
 
-Every figure of `make signoff` repeats exactly at a fixed thread count. The recorded runs used `make -j3 THREADS=7 signoff`.
+The recorded runs used `make -j3 THREADS=7 signoff`. Not every figure repeats at a fixed thread count: the bank's databases came out byte for byte equal in runs 28 and 30, but run 30's tracker left its clock-tree stage other than run 28's from the same inputs, and its routes, swaps and figures then differed (record 15). The clock-tree stage's one ordering by object handles was replaced by an ordering by name after run 30; that this makes the tracker repeat is not shown.
 
 ## Layout of the repository
 
