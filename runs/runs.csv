@@ -45,3 +45,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 30,dir_tracker,route,+2.4,0,+4.0,0,0,12861 core,"record 15: same make; clock-tree database other than run 28's from the same inputs, 40 threshold swaps; SIGNOFF FAIL electrical: 10 pins at up to 331.8 ps slew at SS on one net behind an SLVT BUFx6f; power 18.25 mW, IR 0.327%"
 30,dir_slice,route,+13.0,0,+19.1,0,0,50428 core,"record 15: same make; 31 threshold swaps, bank 2 bounded at -13.2 ps at SS by its earliest input; SIGNOFF FAIL levels only (tracker not signed off); power 131.11 mW, IR 0.863%; flat timing passes in every mode, setup +6.0 ps, hold +6.7 ps, bank 2's earliest input +7.5 ps in shift at SS"
 31,dir_bank,route,,,,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at 5637641; the slew stage found no violator but wrote its database after extracting it, which rewrote the wires: SIGNOFF FAIL routing, drc, lvs; stopped with the tracker at global routing"
+32,dir_bank,route,+55.8,0,+4.7,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at 00db08a; slew stage copied the routed database; SIGNOFF PASS (--record); release run PASS; power 25.71 mW, IR 0.234%; build lost with the machine"
+32,dir_tracker,route,+3.0,0,+7.1,0,0,12861 core,"record 15: same make; slew stage repaired 10 pins up to 339.6 ps with 4 buffers and routed again; 20 threshold swaps; SIGNOFF PASS (--record); release run PASS; power 18.25 mW, IR 0.329%"
+32,dir_slice,route,+21.6,0,+17.2,0,0,50428 core,"record 15: same make; 26 threshold swaps, 12 on feeds, bank 2 bounded at -13.0 ps at SS; SIGNOFF PASS (--record); power 131.11 mW, IR 0.863%; flat timing passes in every mode, setup +5.4 ps, hold +10.0 ps at FF; own checks after flat timing and the top's release run lost with the machine"
+33,dir_bank,route,+55.8,0,+4.7,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at 00db08a, new machine; figures as run 32; SIGNOFF PASS (--record); release run PASS"
+33,dir_tracker,route,+3.0,0,+7.0,0,0,12861 core,"record 15: same make; slew stage found the same 10 pins as run 32 and repaired them; SIGNOFF PASS (--record); power 18.25 mW, IR 0.329%; unfinished at landing: top sign-off and checks not read"
