@@ -49,7 +49,7 @@ Every level is synthesized at full size, placed, given a clock tree, routed, rep
 
 What release 1.1 adds (record 14): a clock gate on each register file clock pin, shut while scan shifts (`rtl/clock_gate.sv`). The partitions' clock-tree stage places each register file's gates and its own clock buffer, and brings the register files to the registers' mean arrival; it stops on a register-file clock pin that is not behind a gate of its own. The bank's lookup and BIST inputs and the tracker's BIST inputs have new budgets, for the gates' enables. The top's feeds are sized from the middle arrival, and the top's eco stage brings each partition to the top's registers by threshold swaps, never later. Power is 131.1 mW, from 258.8 mW; in the latency run of the bench it is 100.4 mW, from 254.7 mW (study in record 14).
 
-What is open or thin: flat timing's earliest-input budget in `shift` at SS misses by 5.1 ps at bank 2 (flat hold there +14.6 ps; record 14 gives the cause and the two possible fixes), so `make flat-timing` reports `FLAT FAIL shift slow` and `make signoff` ends with that failure. Setup in the tracker (+3.4 ps) and hold in every level (+3.7 to +14.3 ps) have little margin. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with one change.
+What is open or thin: flat timing's earliest-input budget in `shift` at SS misses by 5.1 ps at bank 2 (flat hold there +14.6 ps; record 14 gives the cause and the two possible fixes), so `make flat-timing` reports `FLAT FAIL shift slow` and `make signoff` ends with that failure. Since commit 6d241f7 the top's feed swaps keep every partition input at least 20 ps after its registers by the eco stage's measure, and since 00db08a a slew stage repairs the partitions' routed wires: in run 32 (`make -j3 THREADS=7 signoff` at 00db08a) every level passed sign-off and `make flat-timing` passed in all six mode and corner pairs with no budget miss, but the machine stopped before its other checks ran; run 33 repeats it (record 15). Until one such make passes every check, release 1.1 stays at run 28. Setup in the tracker (+3.4 ps) and hold in every level (+3.7 to +14.3 ps) have little margin. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with one change.
 
 The project's own checks in run 28 (record 14): `make flat-timing` fails in `shift` at SS on the budget miss above and passes in the five other mode and corner pairs. `make ir-sum` (1.191% against 3.0%), `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. `make xcheck` failed inside run 28, because its own elaboration had no model of the kit's clock gate; with the project's model added (`tests/xcheck/run.sh`) it passes on run 28's RTL, and `make xcheck-bad` fails as it must, both run on run 28's build from the main checkout. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`, the last with the miss marked) are generated from run 28.
 
