@@ -74,7 +74,7 @@ Credits
    * - ``cmp``, ``snp``, ``mreq``
      - the slice's counter starts at 8, so the receiver must hold 8 flits of each channel
 
-A credit is a one-cycle pulse for each flit freed, in both directions. The receivers of ``cmp``, ``snp`` and ``mreq`` must return credits without waiting for the slice to take anything, or the slice can deadlock with them. The other rules that the agents and memory must keep are listed under system assumptions in the specification.
+A credit is a one-cycle pulse for each flit freed, in both directions. An output channel carries one flit a cycle while the receiver pulses each credit at most 6 cycles after its flit is on the pins. The receivers of ``cmp``, ``snp`` and ``mreq`` must return credits without waiting for the slice to take anything, or the slice can deadlock with them. The other rules that the agents and memory must keep are listed under system assumptions in the specification.
 
 Bring-up
 --------
@@ -86,7 +86,7 @@ Configuration packets go on ``hreq``, and each is answered on ``cmp``. A typical
 3. If the SRAMs are to be tested, write 1 to ``BIST_CTRL`` (0x0010) and poll ``BIST_STATUS`` (0x0014) until done is set. Bit 2 of ``BIST_STATUS`` shows a failure, and ``BIST_FAIL0`` and ``BIST_FAIL1`` show which macro failed.
 4. Start coherent traffic.
 
-The home range must not change while any agent caches a line of this slice, since a line that moves to the other sub-table loses its record. Because BIST clears the directory, it may run only while no agent caches a line of this slice, at boot or after every agent has flushed. During BIST the slice refuses coherent requests with Err and keeps serving configuration packets.
+The home range must not change while any agent caches a line of this slice, since a line that moves to the other sub-table loses its record. Because BIST clears the directory, it may run only while no agent caches a line of this slice or has a GetS or GetM outstanding for one, at boot or after every agent has flushed. During BIST the slice refuses coherent requests with Err and keeps serving configuration packets.
 
 Test
 ----

@@ -593,7 +593,7 @@ When a GetS or GetM finds no matching way and a way of its set fails ECC beyond 
      - MemRd, grant M
      - M, owner R
 
-The new entry replaces the lowest-numbered failing way. The line that way held is no longer tracked, and its holders can end up with copies that the directory does not know of. Software must treat an uncorrectable error as fatal for the slice. A Put that meets an uncorrectable set gets PutAck and writes nothing.
+The new entry replaces the lowest-numbered failing way. The line that way held is no longer tracked, and its holders can end up with copies that the directory does not know of. Software must treat an uncorrectable error as fatal for the slice. A Put that matches no good way of a set with an uncorrectable way gets PutAck and writes nothing. A Put that matches a good way is served as usual.
 
 Where requests meet
 -------------------
@@ -604,7 +604,7 @@ Where requests meet
    * - case
      - outcome
    * - two requests to one line on one channel
-     - served in arrival order. The second starts only after the first transaction has finished, including its release and any MemWr leaving the pins
+     - served in arrival order. The second starts after the first has released its tracker entry. A MemWr of the first leaves before any memory request of the second, but a completion of the second may leave first
    * - two requests to one line on different channels
      - served one after the other, in either order. Each outcome follows the tables from the entry the other left
    * - two requests to different lines of one set
@@ -617,8 +617,8 @@ Where requests meet
      - both taken in that cycle while the tracker has two free entries
    * - a Put from an agent that is being snooped for that line
      - the agent answers the snoop from the state it is leaving. The Put is then served from the entry the snoop left, which no longer names the agent, so it gets PutAck and changes nothing
-   * - a Put that reaches the slice before another agent's request to its line
-     - served first, and the request then sees the line without the agent
+   * - a Put served before another agent's request to its line
+     - the request sees the line without the agent. On one channel a Put that arrived first is served first, and across channels the order is free
    * - a request to a line that is being evicted
      - held inside the slice until the eviction has finished, then served as a request to a line in I
    * - a snoop response and new requests in one cycle
@@ -635,7 +635,7 @@ Where requests meet
 Configuration
 -------------
 
-CfgRd and CfgWr packets arrive on ``hreq``. The slice serves one at a time, in arrival order with the rest of the host channel, and answers each with one completion to agent {0, cluster} with the packet's transaction id. A CfgRd of a mapped address gets CfgData with the register's value. A CfgWr of a mapped address gets CfgAck once the register has been written. An address that is not mapped gets Err, for reads and writes alike.
+CfgRd and CfgWr packets arrive on ``hreq``. The slice serves one at a time, in arrival order with the rest of the host channel, and answers each with one completion to agent {0, cluster} with the packet's transaction id. Configuration packets take no tracker entry. A CfgRd of a mapped address gets CfgData with the register's value. A CfgWr of a mapped address gets CfgAck once the register has been written. An address that is not mapped gets Err, for reads and writes alike.
 
 Register map
 ~~~~~~~~~~~~
@@ -710,10 +710,10 @@ With the reset values every line is host-homed until software sets both register
      - count of uncorrectable ECC errors, one for each failing way found in a lookup
    * - 0x08
      - read
-     - last uncorrectable error: [6:0] set, [7] home, [9:8] way, [31] valid
+     - last uncorrectable error: [6:0] set, [7] home, [9:8] way (the lowest failing way of the lookup), [31] valid
    * - 0x0C
-     - write
-     - ECC injection. Writing 1 flips data bit 0 and writing 3 flips data bits 0 and 1 of the next word written to the bank's SRAMs, after encoding. It clears itself after that write. Other values are reserved
+     - read, write
+     - ECC injection. Writing 1 flips data bit 0 and writing 3 flips data bits 0 and 1 of the next entry that a lookup writes in the bank (the initialization and the march take none), after encoding. It clears itself after that write. Other values are reserved. A read returns the armed value in [1:0] until it is used
    * - 0x10
      - read
      - status: [0] ``init_done``, [1] ``bist_active``
@@ -732,14 +732,14 @@ With the reset values every line is host-homed until software sets both register
      - count of unexpected snoop responses
    * - 0x08
      - read
-     - status: [0] idle (no live entry, evict slot or queued flit), [1] ``bist_active``
+     - status: [0] idle, [1] ``bist_active``. Idle means no live entry, evict slot or flit inside the tracker. Flits already in the top's egress queues are not counted
 
 Counters start at 0 after reset. A correctable error is corrected in every lookup that reads it, and the corrected entry is written back only when the lookup writes that way. The same error can therefore be counted more than once.
 
 BIST
 ----
 
-A CfgWr of 1 to bit 0 of ``BIST_CTRL`` starts BIST, and busy is set at once. A start while busy is ignored. BIST clears the directory, so software may start it only while no agent caches a line homed in this slice.
+A CfgWr of 1 to bit 0 of ``BIST_CTRL`` starts BIST, and busy is set at once. A start while busy is ignored. BIST clears the directory, so software may start it only while no agent caches a line homed in this slice or has a GetS or GetM outstanding for one.
 
 The march starts once every transaction in flight has finished. It tests all 34 macros at once, and the directory is then initialized again. Busy falls and done rises when the initialization ends, and ``BIST_CYCLES`` then holds the length of the run from the start to that point. On an idle slice a run takes less than 4,000 cycles. Done stays set and the fail bits keep their values until the next start or reset. The fail bits are cleared when the march starts.
 

@@ -211,11 +211,12 @@ The protocol is correct only when the rest of the SoC keeps to the following rul
 
 1. Memory serves the requests for one line in the order in which it receives them, so a MemRd behind a MemWr returns the new data.
 2. An agent keeps dirty data until memory pulls it with a MemWr, even after it has answered a snoop for the line or received PutAck.
-3. An agent stalls a snoop with the owner flag only while it waits for the data or grant of its own GetS or GetM to that line, because that grant can arrive after the snoop on another channel. It answers every other snoop at once, and never stalls a snoop while it waits for a PutAck.
+3. An agent stalls a snoop with the owner flag only while it waits for the data or grant of its own GetS or GetM to that line, because that grant can arrive after the snoop on another channel. It answers every other snoop at once, and never stalls a snoop while it waits for a PutAck. An agent that holds the line in E or M answers every snoop at once, even with its own GetM outstanding.
 4. An agent has at most one request outstanding for a line. A Put is outstanding until its PutAck, a GetS or GetM until its data or completion.
 5. An agent whose Put is outstanding answers a snoop from the state it is leaving. A line that was M is forwarded if the snoop asks for it and answered with RspIFwdM, and its dirty data is kept for memory.
 6. An agent that gets a SnpInv while it waits for the data of a GetS answers RspIHitI at once, and uses the data that then arrives for the one access that waits for it and no more.
 7. Completions, snoops and memory requests are taken by their receivers without waiting for the slice to take anything. The output credits then come back on their own.
+8. An agent sends GetS only for a line that it does not hold, and gives a line up only with a Put, never silently.
 
 The directory also trusts its sharer vector rather than the S flag of a GetM. An upgrade from an agent that was invalidated in the meantime is then served as a GetM from I.
 
@@ -322,7 +323,7 @@ Retries and releases
 
 A request lookup is a retry, with no write, when it must take a way and every way of its set is busy, when its line is in the victim buffer, or when it must evict and no victim entry is free. The tracker counts the releases it sends to each bank, victim releases included, and keeps the count with each lookup. A retry replays at once if the count has moved since its lookup was sent, and otherwise at the next release to that bank. A retry therefore can't wait for a release that has already passed. The tracker sends each bank one lookup a cycle, in this order: releases, replays, new requests.
 
-Every request gets a tracker entry at dispatch. A request whose line matches a live entry is parked and replayed when that entry retires, which serializes the requests to one line. An entry that sends a MemWr stays live, and its release waits, until the egress reports that the MemWr has left the pins. Otherwise a later MemRd to the line from a bank's queue could overtake it. Each bank's memory queue is in order, and a line always maps to one bank.
+Every coherent request that is not refused gets a tracker entry at dispatch. A request whose line matches a live entry is parked and replayed when that entry retires, which serializes the requests to one line. An entry that sends a MemWr after its snoops stays live, and its release waits, until the egress reports that the MemWr has left the pins. Otherwise a later MemRd to the line from a bank's queue could overtake it. A PutM's MemWr leaves from its bank's memory queue instead, and its entry retires with the bank's result. Each bank's memory queue is in order, and a line always maps to one bank, so the bank's later memory requests to the line stay behind that MemWr.
 
 Evictions
 ~~~~~~~~~
@@ -425,7 +426,7 @@ Every interface between levels is a valid-and-credit interface with flop outputs
 
 There is no cycle of waits. Requests are the only class that waits for a slice resource (a tracker entry). A tracker entry is freed by its result or its release. Results wait only for egress slots, which drain to the pins on output credits that come back on their own (assumption 7). Releases wait for nothing but their turn at the bank, and releases come first there. A transaction in a transient state waits for snoop responses, which the slice takes every cycle, and for the agents' answers. An agent stalls only an owner snoop and only while its own grant is on its way (assumption 3). A later transaction to the line starts only after the one that made the owner has sent its grant. That grant is then already in an egress queue or on its way from memory or the old owner, and does not depend on the new snoop. Because an agent has at most one request outstanding for a line (assumption 4), the recorded owner has no request parked behind the transaction that snoops it.
 
-Because BIST clears the directory, it is allowed only while no agent caches a line homed in this slice, at boot or after the agents have flushed. A start makes BIST busy at once. The march starts once the tracker is idle, its evict slots are empty and the egress queues fed by the banks and the tracker are empty. The top's own completion queue, which carries Err and configuration completions, is not waited for. A stream of coherent requests during BIST keeps that queue busy, and waiting for it could put the start off for ever (design review, case S3). From the starting write until the initialization after the march ends, coherent requests get Err without touching the directory, and configuration packets are served, so that software can poll the BIST status.
+Because BIST clears the directory, it is allowed only while no agent caches a line homed in this slice or has a GetS or GetM outstanding for one, at boot or after the agents have flushed. A start makes BIST busy at once. The march starts once the tracker is idle, its evict slots are empty and the egress queues fed by the banks and the tracker are empty. The top's own completion queue, which carries Err and configuration completions, is not waited for. A stream of coherent requests during BIST keeps that queue busy, and waiting for it could put the start off for ever (design review, case S3). From the starting write until the initialization after the march ends, coherent requests get Err without touching the directory, and configuration packets are served, so that software can poll the BIST status.
 
 Test
 ----
@@ -814,7 +815,7 @@ The models settle these points, which the specification must state.
 * A tracker entry retires when its release is issued. A request parked on the line is replayed behind the release and sees its write through the L3 bypass.
 * A retry that reaches the tracker in the cycle in which a release is issued counts that release. Up to four releases can be issued between a lookup's issue and its retry in the model's timing, so the release count must not wrap within that interval.
 * The address match of a new request ignores an entry that retires in the same cycle. Two requests to one line that arrive in one cycle are ordered, and the second parks behind the first.
-* The victim is the lowest invalid way, else the lowest way that is not busy, and it takes the lowest free victim entry. Evict slot releases are issued before entry releases.
+* The victim is the lowest invalid way, else the first way that is not busy, counting from a pointer of the bank that moves past each victim, and it takes the lowest free victim entry. Evict slot releases are issued before entry releases.
 * A request lookup cannot meet a busy entry, because requests to a line with a live entry are parked. The bank may treat it as an error.
 
 What the models leave out
@@ -822,4 +823,4 @@ What the models leave out
 
 The message model has one line, three agents and memory queues of two entries, against four in the design. It omits uncorrectable entries, bias, the two homes, configuration and BIST, and it never uses CmpS or CmpE. Agents never drop a line silently and never send GetM from E. The data network, the completion channel and the snoop channel hold one message per agent, which the checks show is never exceeded for one line.
 
-The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.
+The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. The model evicts the lowest way that is not busy, where the bank counts from its pointer. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.

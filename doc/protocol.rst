@@ -128,7 +128,7 @@ A lookup is a retry, with no write, when it must allocate and every way of the s
 Uncorrectable entries
 ---------------------
 
-When a GetS or GetM finds no matching way and some way of the set fails ECC beyond correction, the error is logged and the line is taken as held in M by an unknown agent. The bank returns a snoop result with the uncorrectable flag, and the tracker sends SnpInv (GetM) or SnpData (GetS) to every agent except R, with the forward flag and without the owner flag. The owner flag is left off because an agent whose own request to the line is parked behind this transaction would stall an owner snoop, and neither transaction could finish. If an agent forwards data, the transaction ends as for an owner snoop; otherwise it ends with MemRd. The failing way is the one written. A Put that meets an uncorrectable set gets PutAck and writes nothing.
+When a GetS or GetM finds no matching way and some way of the set fails ECC beyond correction, the error is logged and the line is taken as held in M by an unknown agent. The bank returns a snoop result with the uncorrectable flag, and the tracker sends SnpInv (GetM) or SnpData (GetS) to every agent except R, with the forward flag and without the owner flag. The owner flag is left off because an agent whose own request to the line is parked behind this transaction would stall an owner snoop, and neither transaction could finish. If an agent forwards data, the transaction ends as for an owner snoop; otherwise it ends with MemRd. The failing way is the one written. A Put that matches no good way of such a set gets PutAck and writes nothing, and a Put that matches a good way is served as usual.
 
 Bias
 ----
@@ -169,10 +169,10 @@ Each partition decodes ``cfg_addr`` (byte address). Unmapped addresses read 0 in
      - uncorrectable ECC errors, count, read only
    * - bank
      - 0x08
-     - last uncorrectable error: [6:0] set, [7] home, [9:8] way, [31] valid
+     - last uncorrectable error: [6:0] set, [7] home, [9:8] way (the lowest failing way of the lookup), [31] valid
    * - bank
      - 0x0C
-     - ECC injection: writing 1 flips data bit 0 and writing 3 flips data bits 0 and 1 in the next directory write, after encoding; clears itself
+     - ECC injection: writing 1 flips data bit 0 and writing 3 flips data bits 0 and 1 of the next entry that a lookup writes (the initialization and the march take none), after encoding. It clears itself, and a read returns the armed value until it is used
    * - bank
      - 0x10
      - status: [0] init_done, [1] bist_active
