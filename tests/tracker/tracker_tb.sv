@@ -212,6 +212,17 @@ module tracker_tb;
   bit         random_dispatch;
   bit         strict_retry;
 
+  // Scripted banks and agents of the timing tests. SCRIPT_SHARED serves a
+  // GetM to a line that all sixteen agents share and evicts lines with
+  // sixteen sharers, SCRIPT_EVICT evicts an E line on every GetS miss and
+  // retries it while no victim entry is free. Scripted agents answer
+  // RspIHitSE answer_delay cycles after the snoop is on the slice's pins.
+  localparam int SCRIPT_NONE = 0;
+  localparam int SCRIPT_SHARED = 1;
+  localparam int SCRIPT_EVICT = 2;
+  int         script;
+  int         answer_delay;
+
   // Coverage of the paths that the tests must reach
   int         covered_retry_moved;
   int         covered_retry_moved_alone;
@@ -343,10 +354,18 @@ module tracker_tb;
     bit [15:0]   release_sharers;
     bit          release_seen;
     int          release_cycle;
+    int          vic_cycle;
+    int          snoop_count;
+    int          snoop_first;
+    int          snoop_last;
   } record_t;
 
   record_t    records [RECORDS];
   int         ttag_request [RECORDS];
+
+  // Released transactions and the L3 cycles of evictions, for the timing tests
+  record_t    finished [$];
+  int         evictions [$];
 
   // Responses waiting to be sent by the agents
   typedef struct {
@@ -405,12 +424,18 @@ module tracker_tb;
   int         lookup_seen [RECORDS];
   bit         retry_pending [RECORDS];
 
-  // Tracker egress queues
+  // Tracker egress queues. A flit is pushed at the end of its cycle on the
+  // tracker's output and can be popped from the next cycle on. The pop puts
+  // it on the slice's pins a cycle later, with its credit pulse back to the
+  // tracker, as the egress queue and output register do.
   int         snp_queue;
   int         cmp_queue;
   int         mreq_queue_ttag [$];
   int         mreq_queue_write [$];
   int         mreq_hold;
+  int         snp_pushed;
+  int         cmp_pushed;
+  int         mreq_pushed;
 
   // Configuration accesses on the bus
   int         cfg_history [$];
@@ -595,6 +620,85 @@ module tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Scripted bank decision at L2
+
+  task automatic bank_script(input int b, input lookup_t l);
+    int id;
+    int k;
+    int slot_tag;
+    record_t r;
+
+    id = request_id(l.agent, l.txn);
+
+    // GetM to a line that every agent shares: SnpInv to the other fifteen
+    if (l.req == REQ_GETM) begin
+      r = '{default: 0};
+      r.active = 1'b1;
+      r.bank = b;
+      r.line = line_from(b, l.set, l.tag);
+      r.home = l.home;
+      r.requester = l.agent;
+      r.txn = l.txn;
+      r.request = id;
+      r.invalidate = 1'b1;
+      r.completion_only = 1'b1;
+      r.targets = 16'hFFFF & ~(16'd1 << l.agent);
+      records[l.ttag] = r;
+      rs_kind[b*3 +: 3] <= RS_SNOOP;
+      shown[b].kind = RS_SNOOP;
+      rs_targets[b*AGENTS +: AGENTS] <= r.targets;
+      rs_snoop_op[b*4 +: 4] <= SNP_INV;
+      rs_grant[b*2 +: 2] <= ST_M;
+      rs_sharers[b*AGENTS +: AGENTS] <= 16'hFFFF;
+      return;
+    end
+
+    // GetS miss in a full set: evict into the lowest free victim entry
+    k = -1;
+    for (int v = VICTIM_ENTRIES - 1; v >= 0; v--) begin
+      if (!victim_busy[b][v]) begin
+        k = v;
+      end
+    end
+    if (k < 0) begin
+      requests[id].retries++;
+      rs_kind[b*3 +: 3] <= RS_RETRY;
+      shown[b].kind = RS_RETRY;
+      return;
+    end
+    rs_kind[b*3 +: 3] <= RS_DONE;
+    shown[b].kind = RS_DONE;
+    shown[b].mreq_used = 1'b1;
+    bank_mreq_used[b] <= 1'b1;
+
+    victim_busy[b][k] = 1'b1;
+    slot_tag = 64 + b * VICTIM_ENTRIES + k;
+    r = '{default: 0};
+    r.active = 1'b1;
+    r.slot = 1'b1;
+    r.bank = b;
+    r.line = line_from(b, l.set, l.tag ^ 64'h4000);
+    if (script == SCRIPT_SHARED) begin
+      r.targets = 16'hFFFF;
+    end else begin
+      r.exclusive = 1'b1;
+      r.owner = (l.agent + 1 + l.set) % AGENTS;
+      r.targets = 16'd1 << r.owner;
+    end
+    r.vic_cycle = cycle + 1;
+    records[slot_tag] = r;
+    evictions.push_back(cycle + 1);
+    vic_valid[b] <= 1'b1;
+    vic_slot[b*2 +: 2] <= 2'(k);
+    vic_home[b] <= r.home;
+    vic_set[b*SET_W +: SET_W] <= r.line[8:2];
+    vic_tag[b*TAG_W +: TAG_W] <= r.line[39:9];
+    vic_state[b*2 +: 2] <= r.exclusive ? ST_E : ST_S;
+    vic_owner[b*AGENT_W +: AGENT_W] <= AGENT_W'(r.owner);
+    vic_sharers[b*AGENTS +: AGENTS] <= r.exclusive ? 16'($urandom()) : r.targets;
+  endtask
+
+  // ---------------------------------------------------------------------
   // Bank decision at L2 for one lookup
 
   task automatic bank_decide(input int b, input lookup_t l);
@@ -631,6 +735,11 @@ module tracker_tb;
       if (l.kind == LK_VICTIM_RELEASE) begin
         victim_busy[b][l.ttag % VICTIM_ENTRIES] = 1'b0;
       end
+      return;
+    end
+
+    if (script != SCRIPT_NONE) begin
+      bank_script(b, l);
       return;
     end
 
@@ -877,6 +986,9 @@ module tracker_tb;
         end
         records[ttag].release_seen = 1'b1;
         records[ttag].release_cycle = cycle;
+        if (script != SCRIPT_NONE) begin
+          finished.push_back(records[ttag]);
+        end
       end
     end
   endtask
@@ -924,6 +1036,7 @@ module tracker_tb;
       return;
     end
     snp_queue++;
+    snp_pushed = 1;
     if (snp_queue > TRACKER_QUEUE_DEPTH) begin
       fail("snoop sent without a credit");
     end
@@ -951,12 +1064,25 @@ module tracker_tb;
       fail($sformatf("snoop flit %h, expected %h", snp_flit, expected));
     end
     records[ttag].snooped[target] = 1'b1;
+    if (records[ttag].snoop_count == 0) begin
+      records[ttag].snoop_first = cycle;
+    end
+    records[ttag].snoop_last = cycle;
+    records[ttag].snoop_count++;
     begin
       response_t answer;
-      answer.due = cycle + $urandom_range(agent_delay_max, 1);
       answer.ttag = ttag;
       answer.agent = target;
-      answer.opcode = choose_response(ttag, target);
+      if (script != SCRIPT_NONE) begin
+        // On the snp pins two cycles after this one, answered answer_delay
+        // cycles later on the srsp pins, which are two cycles ahead of the
+        // tracker's response input
+        answer.due = cycle + 3 + answer_delay;
+        answer.opcode = RSP_IHITSE;
+      end else begin
+        answer.due = cycle + $urandom_range(agent_delay_max, 1);
+        answer.opcode = choose_response(ttag, target);
+      end
       responses.push_back(answer);
     end
   endtask
@@ -965,6 +1091,7 @@ module tracker_tb;
     if (cmp_valid) begin
       int found;
       cmp_queue++;
+      cmp_pushed = 1;
       if (cmp_queue > TRACKER_QUEUE_DEPTH) begin
         fail("completion sent without a credit");
       end
@@ -989,6 +1116,7 @@ module tracker_tb;
       end
       mreq_queue_ttag.push_back(ttag);
       mreq_queue_write.push_back(int'(mreq_flit[MREQ_OPCODE_LSB +: 3] == MEM_WR));
+      mreq_pushed = 1;
       if (!records[ttag].active) begin
         fail($sformatf("memory request for tag %0d with no transaction", ttag));
       end else begin
@@ -1158,15 +1286,15 @@ module tracker_tb;
     cmp_credit <= 1'b0;
     mreq_credit <= 1'b0;
     memwr_sent <= 1'b0;
-    if (snp_queue > 0 && $urandom_range(99, 0) < egress_rate) begin
+    if (snp_queue - snp_pushed > 0 && $urandom_range(99, 0) < egress_rate) begin
       snp_queue--;
       snp_credit <= 1'b1;
     end
-    if (cmp_queue > 0 && $urandom_range(99, 0) < egress_rate) begin
+    if (cmp_queue - cmp_pushed > 0 && $urandom_range(99, 0) < egress_rate) begin
       cmp_queue--;
       cmp_credit <= 1'b1;
     end
-    if (mreq_queue_ttag.size() > 0) begin
+    if (mreq_queue_ttag.size() - mreq_pushed > 0) begin
       if (mreq_queue_write[0] != 0 && mreq_hold < 0) begin
         mreq_hold = (memwr_hold_max > 0) ? $urandom_range(memwr_hold_max, 0) : 0;
       end
@@ -1186,6 +1314,9 @@ module tracker_tb;
         mreq_hold = -1;
       end
     end
+    snp_pushed = 0;
+    cmp_pushed = 0;
+    mreq_pushed = 0;
   endtask
 
   task automatic new_request(input int lane, input int kind, input int agent, input longint line, input bit home,
@@ -1501,6 +1632,82 @@ module tracker_tb;
     wait_cycles(3);
   endtask
 
+  // A transaction's snoops must leave in consecutive cycles
+  task automatic check_snoop_run(input record_t r, input int expected, input string what);
+    $display("%s: %0d snoops from cycle %0d to %0d", what, r.snoop_count, r.snoop_first, r.snoop_last);
+    if (r.snoop_count != expected || r.snoop_last - r.snoop_first != expected - 1) begin
+      fail($sformatf("%s: %0d snoops over %0d cycles, expected %0d in consecutive cycles", what, r.snoop_count,
+                     r.snoop_last - r.snoop_first + 1, expected));
+    end
+  endtask
+
+  // One eviction on a quiet tracker. The snoop is on the slice's pins two
+  // cycles after the tracker's output, and the release's L3 three cycles
+  // after its lookup register.
+  task automatic evict_alone(input int delay);
+    record_t r;
+    int pins;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    send_directed(0, REQ_GETS, line_from(1, 3 + delay, 40'h900 + delay), 1, 1'b0, 1'b0);
+    drain(2000);
+    if (finished.size() != 1 || !finished[0].slot) begin
+      fail($sformatf("t = %0d: %0d evictions finished, expected one", delay, finished.size()));
+      return;
+    end
+    r = finished[0];
+    pins = r.snoop_first + 2;
+    $display("evict t=%0d: SnpInv on the pins %0d cycles after the evicting L3, victim release in L0 %0d cycles after it, entry held %0d cycles",
+             delay, pins - r.vic_cycle, r.release_cycle - r.vic_cycle, r.release_cycle + 3 - r.vic_cycle);
+    if (pins - r.vic_cycle != 4) begin
+      fail($sformatf("t = %0d: SnpInv on the pins %0d cycles after the evicting L3, expected 4", delay, pins - r.vic_cycle));
+    end
+    if (r.release_cycle - r.vic_cycle != 8 + delay) begin
+      fail($sformatf("t = %0d: victim release in L0 %0d cycles after the evicting L3, expected %0d", delay,
+                     r.release_cycle - r.vic_cycle, 8 + delay));
+    end
+  endtask
+
+  // Forty GetS misses to forty full sets of bank 1, two a cycle. The rate is
+  // taken between each eviction and the fourth after it, which reuses its
+  // victim entry once all four are in use.
+  task automatic evict_stream(input int delay);
+    real rate;
+    real plan;
+    real held;
+    int span;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    for (int n = 0; n < 40; n++) begin
+      send_directed(n % 2, REQ_GETS, line_from(1, n, 40'h1000 + 40'(delay * 64 + n)), (n % 2 == 0) ? 1 : 0,
+                    1'b0, 1'b0);
+    end
+    drain(8000);
+    if (evictions.size() != 40 || finished.size() != 40) begin
+      fail($sformatf("t = %0d: %0d evictions and %0d victim releases, expected 40", delay, evictions.size(),
+                     finished.size()));
+      return;
+    end
+    span = 0;
+    for (int i = 0; i + 4 < evictions.size(); i++) begin
+      span += evictions[i + 4] - evictions[i];
+    end
+    rate = real'(span) / real'(4 * (evictions.size() - 4));
+    held = 0.0;
+    foreach (finished[i]) begin
+      held += real'(finished[i].release_cycle + 3 - finished[i].vic_cycle);
+    end
+    held = held / real'(finished.size());
+    plan = real'(11 + delay) / 4.0;
+    $display("evict t=%0d: one eviction every %0.2f cycles (plan %0.2f), victim entry held %0.2f cycles on average, evictions from cycle %0d to %0d",
+             delay, rate, plan, held, evictions[0], evictions[evictions.size() - 1]);
+    if (rate > plan) begin
+      fail($sformatf("t = %0d: one eviction every %0.2f cycles, the plan gives %0.2f", delay, rate, plan));
+    end
+  endtask
+
   // Retry sequences: a retried request and a victim release at a range of
   // offsets, so that the release lands inside and outside the retry window
   task automatic retry_sequences();
@@ -1544,6 +1751,11 @@ module tracker_tb;
     random_dispatch = 1'b0;
     strict_retry = 1'b0;
     mreq_hold = -1;
+    snp_pushed = 0;
+    cmp_pushed = 0;
+    mreq_pushed = 0;
+    script = SCRIPT_NONE;
+    answer_delay = 1;
     init_release_cycle = 12 + INIT_CYCLES;
 
     errors = 0;
@@ -1760,6 +1972,50 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
+      end
+
+      // A GetM to a line that all sixteen agents share, then an eviction of a
+      // line with sixteen sharers. Credits come back as early as the egress
+      // allows and agents answer at once, so the snoops go one a cycle.
+      "snoop_rate": begin
+        script = SCRIPT_SHARED;
+        egress_rate = 100;
+        drain_rate = 100;
+        answer_delay = 1;
+        wait_cycles(INIT_CYCLES + 20);
+        send_directed(0, REQ_GETM, line_from(1, 5, 40'h777), 1, 1'b0, 1'b0);
+        drain(2000);
+        send_directed(0, REQ_GETS, line_from(2, 9, 40'h555), 1, 1'b0, 1'b0);
+        drain(2000);
+        if (finished.size() != 2) begin
+          fail($sformatf("%0d transactions released, expected 2", finished.size()));
+        end else begin
+          check_snoop_run(finished[0], 15, "GetM of a sharer");
+          check_snoop_run(finished[1], 16, "eviction of sixteen sharers");
+        end
+      end
+
+      // One eviction on a quiet tracker, for agents that answer 1, 5 and 9
+      // cycles after the snoop
+      "evict_timing": begin
+        script = SCRIPT_EVICT;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        evict_alone(1);
+        evict_alone(5);
+        evict_alone(9);
+      end
+
+      // Eviction rate of one bank under a stream of misses
+      "evict_rate": begin
+        script = SCRIPT_EVICT;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        evict_stream(1);
+        evict_stream(5);
+        evict_stream(9);
       end
 
       // Register access timing and contents
