@@ -212,14 +212,16 @@ module tracker_tb;
   bit         random_dispatch;
   bit         strict_retry;
 
-  // Scripted banks and agents of the timing tests. SCRIPT_SHARED serves a
-  // GetM to a line that all sixteen agents share and evicts lines with
-  // sixteen sharers, SCRIPT_EVICT evicts an E line on every GetS miss and
-  // retries it while no victim entry is free. Scripted agents answer
-  // RspIHitSE answer_delay cycles after the snoop is on the slice's pins.
+  // Scripted banks and agents of the timing tests. Every script serves a
+  // GetM as one to a line that all sixteen agents share. On a GetS,
+  // SCRIPT_SHARED evicts a line with sixteen sharers, SCRIPT_EVICT evicts an
+  // E line and retries while no victim entry is free, and SCRIPT_OWNED
+  // snoops the line's owner. Scripted agents answer RspIHitSE answer_delay
+  // cycles after the snoop is on the slice's pins.
   localparam int SCRIPT_NONE = 0;
   localparam int SCRIPT_SHARED = 1;
   localparam int SCRIPT_EVICT = 2;
+  localparam int SCRIPT_OWNED = 3;
   int         script;
   int         answer_delay;
 
@@ -437,6 +439,16 @@ module tracker_tb;
   int         cmp_pushed;
   int         mreq_pushed;
 
+  // Completion and memory queues held back by a test, which lets pops
+  // through one at a time, and the cycles of the tracker's flits
+  bit         cmp_blocked;
+  bit         mreq_blocked;
+  int         cmp_let_through;
+  int         mreq_let_through;
+  int         credit_cycle;
+  int         cmp_cycles [$];
+  int         mreq_cycles [$];
+
   // Configuration accesses on the bus
   int         cfg_history [$];
 
@@ -650,6 +662,33 @@ module tracker_tb;
       rs_snoop_op[b*4 +: 4] <= SNP_INV;
       rs_grant[b*2 +: 2] <= ST_M;
       rs_sharers[b*AGENTS +: AGENTS] <= 16'hFFFF;
+      return;
+    end
+
+    // GetS to a line that another agent holds in E
+    if (script == SCRIPT_OWNED) begin
+      r = '{default: 0};
+      r.active = 1'b1;
+      r.bank = b;
+      r.line = line_from(b, l.set, l.tag);
+      r.home = l.home;
+      r.requester = l.agent;
+      r.txn = l.txn;
+      r.request = id;
+      r.owner_valid = 1'b1;
+      r.forward = 1'b1;
+      r.owner = (l.agent + 1) % AGENTS;
+      r.targets = 16'd1 << r.owner;
+      records[l.ttag] = r;
+      rs_kind[b*3 +: 3] <= RS_SNOOP;
+      shown[b].kind = RS_SNOOP;
+      rs_targets[b*AGENTS +: AGENTS] <= r.targets;
+      rs_snoop_op[b*4 +: 4] <= SNP_DATA;
+      rs_owner_valid[b] <= 1'b1;
+      rs_owner[b*AGENT_W +: AGENT_W] <= AGENT_W'(r.owner);
+      rs_forward[b] <= 1'b1;
+      rs_grant[b*2 +: 2] <= ST_S;
+      rs_sharers[b*AGENTS +: AGENTS] <= r.targets;
       return;
     end
 
@@ -1090,6 +1129,7 @@ module tracker_tb;
   task automatic watch_finishes();
     if (cmp_valid) begin
       int found;
+      cmp_cycles.push_back(cycle);
       cmp_queue++;
       cmp_pushed = 1;
       if (cmp_queue > TRACKER_QUEUE_DEPTH) begin
@@ -1110,6 +1150,7 @@ module tracker_tb;
     end
     if (mreq_valid) begin
       int ttag;
+      mreq_cycles.push_back(cycle);
       ttag = int'(mreq_ttag);
       if (mreq_queue_ttag.size() >= TRACKER_QUEUE_DEPTH) begin
         fail("memory request sent without a credit");
@@ -1290,21 +1331,29 @@ module tracker_tb;
       snp_queue--;
       snp_credit <= 1'b1;
     end
-    if (cmp_queue - cmp_pushed > 0 && $urandom_range(99, 0) < egress_rate) begin
+    if (cmp_queue - cmp_pushed > 0 && (cmp_blocked ? (cmp_let_through > 0) : ($urandom_range(99, 0) < egress_rate))) begin
       cmp_queue--;
       cmp_credit <= 1'b1;
+      if (cmp_blocked) begin
+        cmp_let_through--;
+        credit_cycle = cycle + 1;
+      end
     end
-    if (mreq_queue_ttag.size() - mreq_pushed > 0) begin
+    if (mreq_queue_ttag.size() - mreq_pushed > 0 && !(mreq_blocked && mreq_let_through == 0)) begin
       if (mreq_queue_write[0] != 0 && mreq_hold < 0) begin
         mreq_hold = (memwr_hold_max > 0) ? $urandom_range(memwr_hold_max, 0) : 0;
       end
       if (mreq_hold > 0) begin
         mreq_hold--;
         covered_memwr_held++;
-      end else if ($urandom_range(99, 0) < egress_rate) begin
+      end else if (mreq_blocked || $urandom_range(99, 0) < egress_rate) begin
         int ttag;
         ttag = mreq_queue_ttag.pop_front();
         mreq_credit <= 1'b1;
+        if (mreq_blocked) begin
+          mreq_let_through--;
+          credit_cycle = cycle + 1;
+        end
         if (mreq_queue_write.pop_front() != 0) begin
           memwr_sent <= 1'b1;
           memwr_sent_ttag <= TTAG_W'(ttag);
@@ -1641,6 +1690,39 @@ module tracker_tb;
     end
   endtask
 
+  // Five transactions that end in a completion (GetM) or a memory request
+  // (GetS) while that egress queue takes no flit. Four fill the queue and
+  // the fifth waits for a credit, which must be spent in the cycle after its
+  // pulse, the cycle that the tracker's input register holds it.
+  task automatic finish_credit(input int kind);
+    string what;
+    int sent;
+    what = (kind == REQ_GETM) ? "completion" : "memory request";
+    cmp_cycles.delete();
+    mreq_cycles.delete();
+    cmp_blocked = kind == REQ_GETM;
+    mreq_blocked = kind == REQ_GETS;
+    for (int n = 0; n < 5; n++) begin
+      send_directed(0, kind, line_from(n % BANKS, 20 + n, 40'hA00 + 40'(kind * 16 + n)), 1, 1'b0, 1'b0);
+    end
+    wait_cycles(400);
+    sent = (kind == REQ_GETM) ? cmp_cycles.size() : mreq_cycles.size();
+    if (sent != TRACKER_QUEUE_DEPTH) begin
+      fail($sformatf("%0d %0ss sent into a queue that took none, expected %0d", sent, what, TRACKER_QUEUE_DEPTH));
+    end
+    cmp_let_through = cmp_blocked;
+    mreq_let_through = mreq_blocked;
+    wait_cycles(10);
+    sent = (kind == REQ_GETM) ? cmp_cycles[cmp_cycles.size() - 1] : mreq_cycles[mreq_cycles.size() - 1];
+    $display("fifth %s sent %0d cycles after its credit pulse", what, sent - credit_cycle);
+    if (sent - credit_cycle != 2) begin
+      fail($sformatf("fifth %s sent %0d cycles after its credit pulse, expected 2", what, sent - credit_cycle));
+    end
+    cmp_blocked = 1'b0;
+    mreq_blocked = 1'b0;
+    drain(2000);
+  endtask
+
   // One eviction on a quiet tracker. The snoop is on the slice's pins two
   // cycles after the tracker's output, and the release's L3 three cycles
   // after its lookup register.
@@ -1756,6 +1838,10 @@ module tracker_tb;
     mreq_pushed = 0;
     script = SCRIPT_NONE;
     answer_delay = 1;
+    cmp_blocked = 1'b0;
+    mreq_blocked = 1'b0;
+    cmp_let_through = 0;
+    mreq_let_through = 0;
     init_release_cycle = 12 + INIT_CYCLES;
 
     errors = 0;
@@ -1993,6 +2079,16 @@ module tracker_tb;
           check_snoop_run(finished[0], 15, "GetM of a sharer");
           check_snoop_run(finished[1], 16, "eviction of sixteen sharers");
         end
+      end
+
+      // A returned completion or memory request credit is spent at once
+      "finish_credit": begin
+        script = SCRIPT_OWNED;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        finish_credit(REQ_GETM);
+        finish_credit(REQ_GETS);
       end
 
       // One eviction on a quiet tracker, for agents that answer 1, 5 and 9
