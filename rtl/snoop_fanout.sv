@@ -38,7 +38,7 @@ module snoop_fanout
   input  logic                                 read_grant,
   input  payload_t [1:0]                       read_data,
 
-  // Snoop queue of the egress
+  // Snoop queue of the egress, and its credits from the input register
   output logic                                 snp_valid,
   output logic [SNP_FLIT_W-1:0]                snp_flit,
   input  logic                                 snp_credit,
@@ -97,6 +97,7 @@ module snoop_fanout
   logic [AGENTS-1:0]                target_first;
   logic [AGENT_W-1:0]               target;
   logic [CREDIT_W-1:0]              credits;
+  logic                             credit_ok;
   logic                             send;
   logic                             pop;
   logic [SNP_FLIT_W-1:0]            flit;
@@ -221,7 +222,9 @@ module snoop_fanout
     .index  (target)
   );
 
-  assign send = (job_count != 2'd0) & (job[0].targets != '0) & (credits != '0);
+  // A credit pulse in the input register can be spent in the same cycle
+  assign credit_ok = (credits != '0) | snp_credit;
+  assign send = (job_count != 2'd0) & (job[0].targets != '0) & credit_ok;
   assign pop = (job_count != 2'd0) & ((job[0].targets == '0) | (send & (job[0].targets == target_first)));
 
   always_comb begin

@@ -43,7 +43,8 @@ module txn_finish
   input  logic                                 read_grant,
   input  payload_t [1:0]                       read_data,
 
-  // Completion and memory queues of the egress
+  // Completion and memory queues of the egress, and their credits from the
+  // input register
   output logic                                 cmp_valid,
   output logic [CMP_FLIT_W-1:0]                cmp_flit,
   input  logic                                 cmp_credit,
@@ -99,6 +100,8 @@ module txn_finish
   logic [MREQ_FLIT_W-1:0]                     hold_flit;
   logic [CREDIT_W-1:0]                        cmp_credits;
   logic [CREDIT_W-1:0]                        mreq_credits;
+  logic                                       cmp_ok;
+  logic                                       mreq_ok;
   logic                                       send;
 
   // Pick: evict slots first, entries in turn
@@ -135,7 +138,10 @@ module txn_finish
     .index  (slot_grant_index)
   );
 
-  assign send = hold_valid & (hold_cmp ? (cmp_credits != '0) : (mreq_credits != '0));
+  // A credit pulse in the input register can be spent in the same cycle
+  assign cmp_ok = (cmp_credits != '0) | cmp_credit;
+  assign mreq_ok = (mreq_credits != '0) | mreq_credit;
+  assign send = hold_valid & (hold_cmp ? cmp_ok : mreq_ok);
   assign pick_slot = |slot_want_finish;
   assign pick = ~take_valid & ~word_valid & (~hold_valid | send) & ((|slot_want_finish) | (|want_finish));
 
