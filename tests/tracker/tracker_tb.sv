@@ -216,14 +216,15 @@ module tracker_tb;
   // GetM as one to a line that all sixteen agents share. On a GetS,
   // SCRIPT_SHARED evicts a line with sixteen sharers, SCRIPT_EVICT evicts an
   // E line and retries while no victim entry is free, and SCRIPT_OWNED
-  // snoops the line's owner. Scripted agents answer RspIHitSE answer_delay
-  // cycles after the snoop is on the slice's pins.
+  // snoops the line's owner. Scripted agents answer answer_opcode
+  // answer_delay cycles after the snoop is on the slice's pins.
   localparam int SCRIPT_NONE = 0;
   localparam int SCRIPT_SHARED = 1;
   localparam int SCRIPT_EVICT = 2;
   localparam int SCRIPT_OWNED = 3;
   int         script;
   int         answer_delay;
+  int         answer_opcode;
 
   // Coverage of the paths that the tests must reach
   int         covered_retry_moved;
@@ -1117,7 +1118,7 @@ module tracker_tb;
         // cycles later on the srsp pins, which are two cycles ahead of the
         // tracker's response input
         answer.due = cycle + 3 + answer_delay;
-        answer.opcode = RSP_IHITSE;
+        answer.opcode = answer_opcode;
       end else begin
         answer.due = cycle + $urandom_range(agent_delay_max, 1);
         answer.opcode = choose_response(ttag, target);
@@ -1751,6 +1752,66 @@ module tracker_tb;
     end
   endtask
 
+  // One eviction of an M line on a quiet tracker. The owner answers
+  // RspIFwdM, the MemWr is on the pins two cycles after the tracker's output,
+  // and the victim release goes once the MemWr report is in the tracker's
+  // input register.
+  task automatic evict_dirty(input int delay);
+    record_t r;
+    int answer_pins;
+    int memwr_pins;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    answer_opcode = RSP_IFWDM;
+    send_directed(0, REQ_GETS, line_from(1, 30 + delay, 40'hB00 + delay), 1, 1'b0, 1'b0);
+    drain(2000);
+    answer_opcode = RSP_IHITSE;
+    if (finished.size() != 1 || !finished[0].slot || !finished[0].memwr_expected) begin
+      fail($sformatf("t = %0d: %0d evictions with MemWr finished, expected one", delay, finished.size()));
+      return;
+    end
+    r = finished[0];
+    answer_pins = r.snoop_first + 2 + delay;
+    memwr_pins = r.flit_cycle + 2;
+    $display("evict t=%0d, dirty: MemWr on the pins %0d cycles after the answer, victim release in L0 %0d cycles after the MemWr, entry held %0d cycles",
+             delay, memwr_pins - answer_pins, r.release_cycle - memwr_pins, r.release_cycle + 3 - r.vic_cycle);
+    if (memwr_pins - answer_pins != 8 || r.release_cycle - memwr_pins != 2) begin
+      fail($sformatf("t = %0d: MemWr on the pins %0d cycles after the answer and release %0d cycles after it, expected 8 and 2",
+                     delay, memwr_pins - answer_pins, r.release_cycle - memwr_pins));
+    end
+  endtask
+
+  // Single-target snoops of sixteen GetS, two a cycle to four banks. Each
+  // snoop job is picked, reads its payload word and sends, one job a cycle.
+  task automatic snoop_jobs();
+    int first;
+    int last;
+    int count;
+    finished.delete();
+    for (int n = 0; n < 16; n++) begin
+      send_directed(n % 2, REQ_GETS, line_from(n % BANKS, 40 + n, 40'hC00 + n), (n % 2 == 0) ? 1 : 0, 1'b0, 1'b0);
+    end
+    drain(2000);
+    if (finished.size() != 16) begin
+      fail($sformatf("%0d snooped GetS released, expected 16", finished.size()));
+      return;
+    end
+    first = finished[0].snoop_first;
+    last = first;
+    count = 0;
+    foreach (finished[i]) begin
+      count += finished[i].snoop_count;
+      first = (finished[i].snoop_first < first) ? finished[i].snoop_first : first;
+      last = (finished[i].snoop_last > last) ? finished[i].snoop_last : last;
+    end
+    $display("single-target jobs: %0d snoops from cycle %0d to %0d", count, first, last);
+    if (count != 16 || last - first != 15) begin
+      fail($sformatf("%0d single-target snoops over %0d cycles, expected 16 in consecutive cycles", count,
+                     last - first + 1));
+    end
+  endtask
+
   // Forty GetS misses to forty full sets of bank 1, two a cycle. The rate is
   // taken between each eviction and the fourth after it, which reuses its
   // victim entry once all four are in use.
@@ -1838,6 +1899,7 @@ module tracker_tb;
     mreq_pushed = 0;
     script = SCRIPT_NONE;
     answer_delay = 1;
+    answer_opcode = RSP_IHITSE;
     cmp_blocked = 1'b0;
     mreq_blocked = 1'b0;
     cmp_let_through = 0;
@@ -2079,6 +2141,8 @@ module tracker_tb;
           check_snoop_run(finished[0], 15, "GetM of a sharer");
           check_snoop_run(finished[1], 16, "eviction of sixteen sharers");
         end
+        script = SCRIPT_OWNED;
+        snoop_jobs();
       end
 
       // A returned completion or memory request credit is spent at once
@@ -2101,6 +2165,8 @@ module tracker_tb;
         evict_alone(1);
         evict_alone(5);
         evict_alone(9);
+        evict_dirty(1);
+        evict_dirty(5);
       end
 
       // Eviction rate of one bank under a stream of misses
