@@ -29,10 +29,10 @@ module ack_collect
   input  logic [SLOTS-1:0][AGENTS-1:0]         slot_vector,
   input  logic [SLOTS-1:0][AGENT_W-1:0]        slot_owner,
   input  logic [SLOTS-1:0]                     slot_exclusive,
-  input  logic [SLOTS-1:0]                     slot_memwr,
 
   output logic                                 ack_entry,
-  output logic                                 ack_slot,
+  output logic [SLOTS-1:0]                     slot_ack,
+  output logic                                 ack_data,
   output logic [INDEX_W-1:0]                   ack_index,
   output logic                                 ack_kept,
   output logic                                 ack_forward,
@@ -48,9 +48,9 @@ module ack_collect
   logic [SLOTS-1:0]            slot_select;
   logic [SLOTS-1:0]            slot_awaits;
   logic [ENTRIES-1:0][AGENT_W+4:0] entry_data;
-  logic [SLOTS-1:0][AGENT_W+1:0]   slot_data;
+  logic [SLOTS-1:0][AGENT_W:0]     slot_data;
   logic [AGENT_W+4:0]          entry_fields;
-  logic [AGENT_W+1:0]          slot_fields;
+  logic [AGENT_W:0]            slot_fields;
   logic                        entry_hit;
   logic                        slot_hit;
   logic                        invalidate_snoop;
@@ -82,7 +82,7 @@ module ack_collect
                        entry_forwarded[i], entry_awaits[i]};
     end
     for (int s = 0; s < SLOTS; s++) begin
-      slot_data[s] = {slot_owner[s], slot_exclusive[s], slot_memwr[s]};
+      slot_data[s] = {slot_owner[s], slot_exclusive[s]};
     end
   end
 
@@ -97,7 +97,7 @@ module ack_collect
 
   onehot_mux #(
     .COUNT (SLOTS),
-    .WIDTH (AGENT_W + 2)
+    .WIDTH (AGENT_W + 1)
   ) u_slot_fields (
     .select (slot_select),
     .data   (slot_data),
@@ -114,17 +114,18 @@ module ack_collect
   // uncorrectable entry, may answer with data, and only once. An M owner
   // answers an eviction's SnpInv with RspIFwdM and keeps the data for MemWr.
   assign entry_may_forward = (owner_snoop | uncorrectable_snoop) & ~entry_fields[1];
-  assign slot_may_forward = slot_fields[1] & (slot_fields[AGENT_W+1:2] == rsp_agent) & ~slot_fields[0];
+  assign slot_may_forward = slot_fields[0] & (slot_fields[AGENT_W:1] == rsp_agent);
 
   assign entry_misfit = (keeps_line & invalidate_snoop) | (forward_form & ~entry_may_forward);
   assign slot_misfit = keeps_line | (forward_form & ~slot_may_forward);
 
   assign ack_entry = rsp_valid & known_opcode & entry_hit;
-  assign ack_slot = rsp_valid & known_opcode & slot_hit;
+  assign slot_ack = slot_select & slot_awaits & {SLOTS{rsp_valid & known_opcode}};
+  assign ack_data = forward_form;
   assign ack_index = rsp_index;
   assign ack_agent = rsp_agent;
   assign ack_kept = keeps_line & ~invalidate_snoop & ~slot_hit;
-  assign ack_forward = forward_form & (slot_hit ? slot_may_forward : entry_may_forward);
+  assign ack_forward = forward_form & entry_may_forward;
   assign unexpected = rsp_valid & (~known_opcode | ~(entry_hit | slot_hit)
                                  | (entry_hit & entry_misfit) | (slot_hit & slot_misfit));
 

@@ -194,9 +194,9 @@ module dir_tracker
   logic [SLOTS-1:0]                         slot_want_snoop;
   logic [SLOTS-1:0]                         slot_want_finish;
   logic [SLOTS-1:0]                         slot_want_release;
+  logic [SLOTS-1:0]                         slot_release_waiting;
   logic [SLOTS-1:0]                         slot_release_take;
   logic [SLOTS-1:0]                         slot_collecting;
-  logic [SLOTS-1:0]                         slot_memwr;
   logic [SLOTS-1:0][AGENTS-1:0]             slot_vector;
   logic [SLOTS-1:0][AGENT_W-1:0]            slot_owner;
   logic [SLOTS-1:0]                         slot_exclusive;
@@ -224,11 +224,12 @@ module dir_tracker
   logic                                     snoop_read_lane;
   logic [INDEX_W-1:0]                       snoop_read_index;
   logic                                     snoop_entry_take;
-  logic                                     snoop_slot_take;
+  logic [SLOTS-1:0]                         snoop_slot_take;
   logic [INDEX_W-1:0]                       snoop_take_index;
   logic                                     snoop_busy;
   logic                                     ack_entry;
-  logic                                     ack_slot;
+  logic [SLOTS-1:0]                         ack_slot;
+  logic                                     ack_data;
   logic [INDEX_W-1:0]                       ack_index;
   logic                                     ack_kept;
   logic                                     ack_forward;
@@ -238,7 +239,7 @@ module dir_tracker
   logic                                     finish_read_lane;
   logic [INDEX_W-1:0]                       finish_read_index;
   logic                                     finish_entry_take;
-  logic                                     finish_slot_take;
+  logic [SLOTS-1:0]                         finish_slot_take;
   logic [INDEX_W-1:0]                       finish_take_index;
   logic                                     finish_entry_sent;
   logic                                     finish_slot_sent;
@@ -413,13 +414,10 @@ module dir_tracker
     .vic_owner         (vic_owner),
     .vic_sharers       (vic_sharers),
     .snoop_take        (snoop_slot_take),
-    .snoop_take_index  (snoop_take_index[SLOT_W-1:0]),
-    .ack_valid         (ack_slot),
-    .ack_index         (ack_index[SLOT_W-1:0]),
-    .ack_forward       (ack_forward),
-    .ack_agent         (ack_agent),
+    .ack               (ack_slot),
+    .ack_from          (response_from),
+    .ack_data          (ack_data),
     .finish_take       (finish_slot_take),
-    .finish_take_index (finish_take_index[SLOT_W-1:0]),
     .finish_sent       (finish_slot_sent),
     .finish_sent_index (finish_sent_index[SLOT_W-1:0]),
     .memwr_done        (memwr_left & memwr_left_ttag[INDEX_W]),
@@ -432,8 +430,8 @@ module dir_tracker
     .want_snoop        (slot_want_snoop),
     .want_finish       (slot_want_finish),
     .want_release      (slot_want_release),
+    .release_waiting   (slot_release_waiting),
     .collecting        (slot_collecting),
-    .memwr             (slot_memwr),
     .vector            (slot_vector),
     .owner             (slot_owner),
     .exclusive         (slot_exclusive),
@@ -465,6 +463,7 @@ module dir_tracker
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
     .slot_want_release (slot_want_release),
+    .slot_release_waiting (slot_release_waiting),
     .slot_release_take (slot_release_take),
     .lane_wanted       (lane_wanted),
     .read_data         (read_data),
@@ -555,7 +554,6 @@ module dir_tracker
     .take_index          (snoop_take_index),
     .slot_want_snoop     (slot_want_snoop),
     .slot_vector         (slot_vector),
-    .slot_owner          (slot_owner),
     .slot_exclusive      (slot_exclusive),
     .slot_line           (slot_line),
     .slot_take           (snoop_slot_take),
@@ -592,9 +590,9 @@ module dir_tracker
     .slot_vector         (slot_vector),
     .slot_owner          (slot_owner),
     .slot_exclusive      (slot_exclusive),
-    .slot_memwr          (slot_memwr),
     .ack_entry        (ack_entry),
-    .ack_slot         (ack_slot),
+    .slot_ack         (ack_slot),
+    .ack_data         (ack_data),
     .ack_index        (ack_index),
     .ack_kept         (ack_kept),
     .ack_forward      (ack_forward),

@@ -1,7 +1,8 @@
 // Evict slots, one for each victim entry of each bank. A slot back-invalidates
 // every holder of its victim line, sends MemWr when the owner answers with
 // dirty data, and ends with a victim release through its bank once every
-// response is in and the MemWr has left the pins.
+// response is in and the MemWr has left the pins. It asks for that release in
+// the cycle of its last clean answer or of the MemWr report.
 module evict_slots
   import dir_pkg::*;
   import tracker_pkg::*;
@@ -20,14 +21,11 @@ module evict_slots
   input  logic [BANKS-1:0][AGENTS-1:0]         vic_sharers,
 
   // Snoop, response, finish and release events
-  input  logic                                 snoop_take,
-  input  logic [SLOT_W-1:0]                    snoop_take_index,
-  input  logic                                 ack_valid,
-  input  logic [SLOT_W-1:0]                    ack_index,
-  input  logic                                 ack_forward,
-  input  logic [AGENT_W-1:0]                   ack_agent,
-  input  logic                                 finish_take,
-  input  logic [SLOT_W-1:0]                    finish_take_index,
+  input  logic [SLOTS-1:0]                     snoop_take,
+  input  logic [SLOTS-1:0]                     ack,
+  input  logic [AGENTS-1:0]                    ack_from,
+  input  logic                                 ack_data,
+  input  logic [SLOTS-1:0]                     finish_take,
   input  logic                                 finish_sent,
   input  logic [SLOT_W-1:0]                    finish_sent_index,
   input  logic                                 memwr_done,
@@ -42,8 +40,8 @@ module evict_slots
   output logic [SLOTS-1:0]                     want_snoop,
   output logic [SLOTS-1:0]                     want_finish,
   output logic [SLOTS-1:0]                     want_release,
+  output logic [SLOTS-1:0]                     release_waiting,
   output logic [SLOTS-1:0]                     collecting,
-  output logic [SLOTS-1:0]                     memwr,
   output logic [SLOTS-1:0][AGENTS-1:0]         vector,
   output logic [SLOTS-1:0][AGENT_W-1:0]        owner,
   output logic [SLOTS-1:0]                     exclusive,
@@ -51,9 +49,8 @@ module evict_slots
   output logic [SLOTS-1:0]                     home
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     FREE,
-    NEW,
     SNOOP,
     COLLECT,
     FINISH,
@@ -68,91 +65,74 @@ module evict_slots
   logic [SLOTS-1:0][SET_W-1:0]         set;
   logic [SLOTS-1:0][TAG_W-1:0]         tag;
   logic [SLOTS-1:0][AGENTS-1:0]        vector_next;
-  logic [SLOTS-1:0]                    memwr_next;
   logic [SLOTS-1:0]                    load;
-  logic [SLOTS-1:0][AGENTS-1:0]        holders;
-  logic [AGENTS-1:0]                   ack_agent_onehot;
+  logic [BANKS-1:0][AGENTS-1:0]        holders;
   logic [SLOTS-1:0]                    released;
-
-  function automatic logic [SLOTS-1:0] decode(input logic [SLOT_W-1:0] index);
-    logic [SLOTS-1:0] onehot;
-    for (int s = 0; s < SLOTS; s++) begin
-      onehot[s] = index == SLOT_W'(s);
-    end
-    return onehot;
-  endfunction
+  logic [SLOTS-1:0]                    finish_sent_here;
+  logic [SLOTS-1:0]                    memwr_here;
+  logic [SLOTS-1:0]                    last_answer;
+  logic [SLOTS-1:0]                    dirty;
+  logic [SLOTS-1:0]                    release_now;
 
   // Holders of a new victim: the owner of an E or M line, else its sharers
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      logic [AGENTS-1:0] owner_onehot;
+    for (int b = 0; b < BANKS; b++) begin
       for (int a = 0; a < AGENTS; a++) begin
-        owner_onehot[a] = owner[s] == AGENT_W'(a);
+        holders[b][a] = vic_exclusive[b] ? (vic_owner[b] == AGENT_W'(a)) : vic_sharers[b][a];
       end
-      holders[s] = exclusive[s] ? owner_onehot : vector[s];
-    end
-    for (int a = 0; a < AGENTS; a++) begin
-      ack_agent_onehot[a] = ack_agent == AGENT_W'(a);
     end
   end
 
-  // State decode
+  // State decode. An exclusive victim has one holder, its owner, so only its
+  // answer can carry data, and it is always the last answer.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       busy[s] = state[s] != FREE;
       want_snoop[s] = state[s] == SNOOP;
       want_finish[s] = state[s] == FINISH;
-      want_release[s] = state[s] == RELEASE;
+      release_waiting[s] = state[s] == RELEASE;
       collecting[s] = (state[s] == COLLECT) & (vector[s] != '0);
       line[s] = line_of(2'(s / VICTIM_ENTRIES), set[s], tag[s]);
       released[s] = result_valid[s / VICTIM_ENTRIES]
                   & (result_kind[s / VICTIM_ENTRIES] == RS_RELEASED)
                   & (result_ttag[s / VICTIM_ENTRIES] == (TTAG_EVICT_BASE | TTAG_W'(s)));
       load[s] = vic_valid[s / VICTIM_ENTRIES] & (vic_slot[s / VICTIM_ENTRIES] == 2'(s % VICTIM_ENTRIES));
+      finish_sent_here[s] = finish_sent & (finish_sent_index == SLOT_W'(s));
+      memwr_here[s] = memwr_done & (memwr_done_index == SLOT_W'(s));
+      last_answer[s] = ack[s] & ((vector[s] & ~ack_from) == '0);
+      dirty[s] = ack_data & exclusive[s];
+      release_now[s] = (last_answer[s] & ~dirty[s]) | ((state[s] == MEMWR_WAIT) & memwr_here[s]);
+      want_release[s] = release_waiting[s] | release_now[s];
     end
   end
 
   // Slot state machine
   always_comb begin
-    logic [SLOTS-1:0] snoop_take_here;
-    logic [SLOTS-1:0] ack_here;
-    logic [SLOTS-1:0] finish_take_here;
-    logic [SLOTS-1:0] finish_sent_here;
-    logic [SLOTS-1:0] memwr_here;
-
-    snoop_take_here = decode(snoop_take_index) & {SLOTS{snoop_take}};
-    ack_here = decode(ack_index) & {SLOTS{ack_valid}};
-    finish_take_here = decode(finish_take_index) & {SLOTS{finish_take}};
-    finish_sent_here = decode(finish_sent_index) & {SLOTS{finish_sent}};
-    memwr_here = decode(memwr_done_index) & {SLOTS{memwr_done}};
-
     for (int s = 0; s < SLOTS; s++) begin
       state_next[s] = state[s];
       vector_next[s] = vector[s];
-      memwr_next[s] = memwr[s];
 
       unique case (state[s])
-        NEW: begin
-          vector_next[s] = holders[s];
-          memwr_next[s] = 1'b0;
-          state_next[s] = (holders[s] == '0) ? RELEASE : SNOOP;
-        end
         SNOOP: begin
-          if (snoop_take_here[s]) begin
+          if (snoop_take[s]) begin
             state_next[s] = COLLECT;
           end
         end
         COLLECT: begin
           // The vector holds the holders still to answer
-          if (vector[s] == '0) begin
-            state_next[s] = memwr[s] ? FINISH : RELEASE;
-          end else if (ack_here[s]) begin
-            vector_next[s] = vector[s] & ~ack_agent_onehot;
-            memwr_next[s] = memwr[s] | ack_forward;
+          if (ack[s]) begin
+            vector_next[s] = vector[s] & ~ack_from;
+            if (last_answer[s]) begin
+              if (dirty[s]) begin
+                state_next[s] = FINISH;
+              end else begin
+                state_next[s] = release_take[s] ? RELEASING : RELEASE;
+              end
+            end
           end
         end
         FINISH: begin
-          if (finish_take_here[s]) begin
+          if (finish_take[s]) begin
             state_next[s] = FINISHING;
           end
         end
@@ -163,7 +143,7 @@ module evict_slots
         end
         MEMWR_WAIT: begin
           if (memwr_here[s]) begin
-            state_next[s] = RELEASE;
+            state_next[s] = release_take[s] ? RELEASING : RELEASE;
           end
         end
         RELEASE: begin
@@ -181,8 +161,8 @@ module evict_slots
 
       // The bank reuses victim entry k only after its victim release is back
       if (load[s]) begin
-        state_next[s] = NEW;
-        vector_next[s] = vic_sharers[s / VICTIM_ENTRIES];
+        state_next[s] = (holders[s / VICTIM_ENTRIES] == '0) ? RELEASE : SNOOP;
+        vector_next[s] = holders[s / VICTIM_ENTRIES];
       end
     end
   end
@@ -197,7 +177,6 @@ module evict_slots
 
   always_ff @(posedge clk) begin
     vector <= vector_next;
-    memwr <= memwr_next;
     for (int s = 0; s < SLOTS; s++) begin
       if (load[s]) begin
         home[s] <= vic_home[s / VICTIM_ENTRIES];

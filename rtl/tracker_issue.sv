@@ -34,8 +34,9 @@ module tracker_issue
   output logic [1:0]                             pick_valid,
   output logic [1:0][INDEX_W-1:0]                pick_index,
 
-  // Evict slots that wait for a victim release
+  // Evict slots that ask for a victim release, and those left waiting
   input  logic [SLOTS-1:0]                       slot_want_release,
+  input  logic [SLOTS-1:0]                       slot_release_waiting,
   output logic [SLOTS-1:0]                       slot_release_take,
 
   // Payload read port of each lane, used by the picks above and otherwise
@@ -93,11 +94,10 @@ module tracker_issue
 
   // Victim releases
   logic [BANKS-1:0]                      victim_pending;
+  logic [BANKS-1:0][VICTIM_ENTRIES-1:0]  victim_first;
   logic [BANKS-1:0][1:0]                 victim_slot;
-  logic [BANKS-1:0]                      victim_pick_valid;
-  logic [BANKS-1:0][1:0]                 victim_pick_slot;
-  logic [BANKS-1:0]                      victim_stage_valid;
-  logic [BANKS-1:0][1:0]                 victim_stage_slot;
+  logic [BANKS-1:0]                      stage_here;
+  logic [BANKS-1:0]                      victim_go;
 
   // New requests and credits
   logic [1:0][1:0]                       new_bank;
@@ -123,20 +123,29 @@ module tracker_issue
   assign served_next[0] = phase + 2'd1;
   assign served_next[1] = (phase + 2'd1) ^ 2'd2;
 
-  // Victim releases go first in their bank and need no payload
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      victim_pending[b] = |slot_want_release[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
-      victim_slot[b] = 2'd3;
-      for (int k = VICTIM_ENTRIES - 1; k >= 0; k--) begin
-        if (slot_want_release[b*VICTIM_ENTRIES + k]) begin
-          victim_slot[b] = 2'(k);
-        end
-      end
-      for (int k = 0; k < VICTIM_ENTRIES; k++) begin
-        slot_release_take[b*VICTIM_ENTRIES + k] = victim_pending[b] & (victim_slot[b] == 2'(k));
-      end
-    end
+  // Victim releases need no payload. One goes in the cycle that its slot
+  // asks, unless a pick holds the bank's slot, and one left waiting holds
+  // off the bank's next picks.
+  for (genvar b = 0; b < BANKS; b++) begin : g_victim
+    first_one #(
+      .WIDTH (VICTIM_ENTRIES)
+    ) u_victim_first (
+      .value (slot_want_release[b*VICTIM_ENTRIES +: VICTIM_ENTRIES]),
+      .first (victim_first[b])
+    );
+
+    onehot_index #(
+      .WIDTH   (VICTIM_ENTRIES),
+      .INDEX_W (2)
+    ) u_victim_index (
+      .onehot (victim_first[b]),
+      .index  (victim_slot[b])
+    );
+
+    assign victim_pending[b] = |slot_release_waiting[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
+    assign stage_here[b] = (stage_valid[0] & (stage_bank[0] == 2'(b))) | (stage_valid[1] & (stage_bank[1] == 2'(b)));
+    assign victim_go[b] = (|victim_first[b]) & ~stage_here[b];
+    assign slot_release_take[b*VICTIM_ENTRIES +: VICTIM_ENTRIES] = victim_first[b] & {VICTIM_ENTRIES{~stage_here[b]}};
   end
 
   // New requests
@@ -156,9 +165,7 @@ module tracker_issue
   // leave them. A pick must leave one for a new request to the same bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_busy[b] = (stage_valid[0] & (stage_bank[0] == 2'(b)))
-                   | (stage_valid[1] & (stage_bank[1] == 2'(b)))
-                   | victim_stage_valid[b];
+      slot_busy[b] = stage_here[b] | victim_go[b];
       reserved[b] = (pick_valid[0] & ~pick_release[0] & (pick_bank[0] == 2'(b)))
                   | (pick_valid[1] & ~pick_release[1] & (pick_bank[1] == 2'(b)));
       credit_for_new[b] = (cmp_count[b] > BANK_CREDIT_W'(reserved[b])) & (mreq_count[b] > BANK_CREDIT_W'(reserved[b]));
@@ -315,17 +322,17 @@ module tracker_issue
         lookup_next[b] = stage_lookup[0];
       end else if (stage_valid[1] & (stage_bank[1] == 2'(b))) begin
         lookup_next[b] = stage_lookup[1];
-      end else if (victim_stage_valid[b]) begin
+      end else if (victim_go[b]) begin
         lookup_next[b] = '0;
         lookup_next[b].kind = LK_VICTIM_RELEASE;
-        lookup_next[b].ttag = TTAG_EVICT_BASE | TTAG_W'(b * VICTIM_ENTRIES) | TTAG_W'(victim_stage_slot[b]);
+        lookup_next[b].ttag = TTAG_EVICT_BASE | TTAG_W'(b * VICTIM_ENTRIES) | TTAG_W'(victim_slot[b]);
       end else begin
         lookup_next[b] = new_lookup;
       end
       lk_valid_next[b] = slot_busy[b] | issue[0][b] | issue[1][b];
       release_loading[b] = (stage_valid[0] & stage_release[0] & (stage_bank[0] == 2'(b)))
                          | (stage_valid[1] & stage_release[1] & (stage_bank[1] == 2'(b)))
-                         | victim_stage_valid[b];
+                         | victim_go[b];
       request_result[b] = result_valid[b] & (result_kind[b] != RS_RELEASED);
     end
   end
@@ -336,8 +343,6 @@ module tracker_issue
       phase <= '0;
       pick_valid <= '0;
       stage_valid <= '0;
-      victim_pick_valid <= '0;
-      victim_stage_valid <= '0;
       lk_valid <= '0;
       refund_pending <= '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -349,8 +354,6 @@ module tracker_issue
       phase <= phase + 2'd1;
       pick_valid <= pick_any;
       stage_valid <= pick_valid;
-      victim_pick_valid <= victim_pending;
-      victim_stage_valid <= victim_pick_valid;
       lk_valid <= lk_valid_next;
       refund_pending <= new_take & ~(issue[0] | issue[1]);
       for (int b = 0; b < BANKS; b++) begin
@@ -384,8 +387,6 @@ module tracker_issue
       stage_invalidate[lane_index] <= pick_fields[lane_index][1];
       stage_forwarded[lane_index] <= pick_fields[lane_index][0];
     end
-    victim_pick_slot <= victim_slot;
-    victim_stage_slot <= victim_pick_slot;
     lookup <= lookup_next;
   end
 

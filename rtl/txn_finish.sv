@@ -1,7 +1,8 @@
 // End of a snooped transaction. Once every response is in, an entry sends
 // its completion or memory request from its payload word and the responses
 // it collected, and an evict slot whose owner held dirty data sends its
-// MemWr. One transaction is finished at a time.
+// MemWr. One transaction is finished at a time. A slot reads no payload, so
+// its MemWr goes straight to the send register.
 module txn_finish
   import dir_pkg::*;
   import tracker_pkg::*;
@@ -29,7 +30,7 @@ module txn_finish
   input  logic [SLOTS-1:0]                     slot_home,
 
   output logic                                 entry_take,
-  output logic                                 slot_take,
+  output logic [SLOTS-1:0]                     slot_take,
   output logic [INDEX_W-1:0]                   take_index,
   output logic                                 entry_sent,
   output logic                                 slot_sent,
@@ -63,8 +64,9 @@ module txn_finish
   logic [SLOT_W-1:0]                          slot_grant_index;
   logic                                       pick;
   logic                                       pick_slot;
+  logic                                       slot_load;
+  logic                                       entry_pick;
   logic                                       take_valid;
-  logic                                       take_slot;
   logic                                       take_lane;
   logic [INDEX_W-1:0]                         take_number;
   logic                                       take_go;
@@ -76,7 +78,6 @@ module txn_finish
 
   // Payload stage
   logic                                       word_valid;
-  logic                                       word_slot;
   logic                                       word_lane;
   logic [INDEX_W-1:0]                         word_index;
   logic [AGENTS-1:0]                          word_kept;
@@ -84,9 +85,9 @@ module txn_finish
   logic                                       word_invalidate;
   logic                                       word_forwarded;
   logic                                       word_completion_only;
-  logic [SLOTS-1:0]                           word_slot_onehot;
   logic [SLOTS-1:0][AGENT_W+LINE_W:0]         slot_fields;
   logic [AGENT_W+LINE_W:0]                    slot_selected;
+  logic [MREQ_FLIT_W-1:0]                     slot_flit;
   logic                                       build_cmp;
   logic                                       build_memwr;
   logic [MREQ_FLIT_W-1:0]                     build_flit;
@@ -118,7 +119,7 @@ module txn_finish
     .clk     (clk),
     .rst_n   (rst_n),
     .request (want_finish & {ENTRIES{~(|slot_want_finish)}}),
-    .advance (pick & ~pick_slot),
+    .advance (entry_pick),
     .grant   (entry_grant)
   );
 
@@ -144,13 +145,15 @@ module txn_finish
   assign send = hold_valid & (hold_cmp ? cmp_ok : mreq_ok);
   assign pick_slot = |slot_want_finish;
   assign pick = ~take_valid & ~word_valid & (~hold_valid | send) & ((|slot_want_finish) | (|want_finish));
+  assign slot_load = pick & pick_slot;
+  assign entry_pick = pick & ~pick_slot;
+  assign slot_take = slot_grant & {SLOTS{slot_load}};
 
   // Take
-  assign take_go = take_valid & (take_slot | read_grant);
-  assign entry_take = take_go & ~take_slot;
-  assign slot_take = take_go & take_slot;
+  assign take_go = take_valid & read_grant;
+  assign entry_take = take_go;
   assign take_index = take_number;
-  assign read_wanted = take_valid & ~take_slot;
+  assign read_wanted = take_valid;
   assign read_lane = take_lane;
   assign read_index = take_number;
 
@@ -161,7 +164,6 @@ module txn_finish
                          entry_completion_only[i], entry_owner_kept[i], entry_uncorrectable[i]};
     end
     for (int s = 0; s < SLOTS; s++) begin
-      word_slot_onehot[s] = word_index[SLOT_W-1:0] == SLOT_W'(s);
       slot_fields[s] = {slot_owner[s], slot_line[s], slot_home[s]};
     end
   end
@@ -179,7 +181,7 @@ module txn_finish
     .COUNT (SLOTS),
     .WIDTH (AGENT_W + LINE_W + 1)
   ) u_slot_fields (
-    .select (word_slot_onehot),
+    .select (slot_grant),
     .data   (slot_fields),
     .result (slot_selected)
   );
@@ -215,13 +217,7 @@ module txn_finish
     build_flit = '0;
     build_cmp = 1'b0;
     build_memwr = 1'b0;
-    if (word_slot) begin
-      build_memwr = 1'b1;
-      build_flit[MREQ_OPCODE_LSB +: 3] = MEM_WR;
-      build_flit[MREQ_HOME_BIT] = slot_selected[0];
-      build_flit[MREQ_LINE_LSB +: LINE_W] = slot_selected[LINE_W:1];
-      build_flit[MREQ_AGENT_LSB +: AGENT_W] = slot_selected[AGENT_W+LINE_W:LINE_W+1];
-    end else if (word_invalidate & word_completion_only) begin
+    if (word_invalidate & word_completion_only) begin
       build_cmp = 1'b1;
       build_flit[CMP_OPCODE_LSB +: 4] = CMP_CMPM;
       build_flit[CMP_DEST_LSB +: AGENT_W] = word.agent;
@@ -249,6 +245,15 @@ module txn_finish
     end
   end
 
+  // MemWr of an evict slot
+  always_comb begin
+    slot_flit = '0;
+    slot_flit[MREQ_OPCODE_LSB +: 3] = MEM_WR;
+    slot_flit[MREQ_HOME_BIT] = slot_selected[0];
+    slot_flit[MREQ_LINE_LSB +: LINE_W] = slot_selected[LINE_W:1];
+    slot_flit[MREQ_AGENT_LSB +: AGENT_W] = slot_selected[AGENT_W+LINE_W:LINE_W+1];
+  end
+
   assign busy = take_valid | word_valid | hold_valid | cmp_valid | mreq_valid;
 
   assign entry_sent = send & ~hold_slot;
@@ -267,9 +272,9 @@ module txn_finish
       cmp_credits <= CREDIT_W'(TRACKER_QUEUE_DEPTH);
       mreq_credits <= CREDIT_W'(TRACKER_QUEUE_DEPTH);
     end else begin
-      take_valid <= pick | (take_valid & ~take_go);
+      take_valid <= entry_pick | (take_valid & ~take_go);
       word_valid <= take_go;
-      hold_valid <= word_valid | (hold_valid & ~send);
+      hold_valid <= word_valid | slot_load | (hold_valid & ~send);
       cmp_valid <= send & hold_cmp;
       mreq_valid <= send & ~hold_cmp;
       cmp_credits <= cmp_credits + CREDIT_W'(cmp_credit) - CREDIT_W'(send & hold_cmp);
@@ -279,13 +284,11 @@ module txn_finish
 
   // Data registers
   always_ff @(posedge clk) begin
-    if (pick) begin
-      take_slot <= pick_slot;
-      take_number <= pick_slot ? INDEX_W'(slot_grant_index) : entry_grant_index;
+    if (entry_pick) begin
+      take_number <= entry_grant_index;
       take_lane <= |(entry_grant & entry_lane);
     end
     if (take_go) begin
-      word_slot <= take_slot;
       word_lane <= take_lane;
       word_index <= take_number;
       word_kept <= selected_kept;
@@ -297,9 +300,16 @@ module txn_finish
     if (word_valid) begin
       hold_cmp <= build_cmp;
       hold_memwr <= build_memwr;
-      hold_slot <= word_slot;
+      hold_slot <= 1'b0;
       hold_index <= word_index;
       hold_flit <= build_flit;
+    end
+    if (slot_load) begin
+      hold_cmp <= 1'b0;
+      hold_memwr <= 1'b1;
+      hold_slot <= 1'b1;
+      hold_index <= INDEX_W'(slot_grant_index);
+      hold_flit <= slot_flit;
     end
     if (send & hold_cmp) begin
       cmp_flit <= hold_flit[CMP_FLIT_W-1:0];
