@@ -31,8 +31,6 @@ module ack_collect
   input  logic [SLOTS-1:0]                     slot_exclusive,
 
   output logic                                 ack_entry,
-  output logic [SLOTS-1:0]                     slot_ack,
-  output logic                                 ack_data,
   output logic [INDEX_W-1:0]                   ack_index,
   output logic                                 ack_kept,
   output logic                                 ack_forward,
@@ -120,8 +118,6 @@ module ack_collect
   assign slot_misfit = keeps_line | (forward_form & ~slot_may_forward);
 
   assign ack_entry = rsp_valid & known_opcode & entry_hit;
-  assign slot_ack = slot_select & slot_awaits & {SLOTS{rsp_valid & known_opcode}};
-  assign ack_data = forward_form;
   assign ack_index = rsp_index;
   assign ack_agent = rsp_agent;
   assign ack_kept = keeps_line & ~invalidate_snoop & ~slot_hit;

@@ -69,6 +69,7 @@ module dir_tracker
   // Bit 1 of each bank's victim state: the victim had an exclusive owner (E or M)
   input  logic [BANKS-1:0]                  vic_exclusive,
   input  logic [BANKS*AGENT_W-1:0]          vic_owner,
+  // The victim's holders: the owner of an E or M line, else its sharers
   input  logic [BANKS*AGENTS-1:0]           vic_sharers,
 
   input  logic [BANKS-1:0]                  bank_init_done,
@@ -148,6 +149,8 @@ module dir_tracker
   logic                                     mreq_returned;
   logic                                     response_valid;
   logic [3:0]                               response_opcode;
+  logic                                     response_known;
+  logic                                     response_data;
   logic [AGENT_W-1:0]                       response_agent;
   logic [INDEX_W-1:0]                       response_index;
   logic [ENTRIES-1:0]                       response_entry;
@@ -194,7 +197,8 @@ module dir_tracker
   logic [SLOTS-1:0]                         slot_want_snoop;
   logic [SLOTS-1:0]                         slot_want_finish;
   logic [SLOTS-1:0]                         slot_want_release;
-  logic [SLOTS-1:0]                         slot_release_waiting;
+  logic [BANKS-1:0]                         victim_asking;
+  logic [BANKS-1:0]                         victim_waiting;
   logic [SLOTS-1:0]                         slot_release_take;
   logic [SLOTS-1:0]                         slot_collecting;
   logic [SLOTS-1:0][AGENTS-1:0]             slot_vector;
@@ -228,8 +232,6 @@ module dir_tracker
   logic [INDEX_W-1:0]                       snoop_take_index;
   logic                                     snoop_busy;
   logic                                     ack_entry;
-  logic [SLOTS-1:0]                         ack_slot;
-  logic                                     ack_data;
   logic [INDEX_W-1:0]                       ack_index;
   logic                                     ack_kept;
   logic                                     ack_forward;
@@ -259,6 +261,7 @@ module dir_tracker
       cmp_returned <= 1'b0;
       mreq_returned <= 1'b0;
       response_valid <= 1'b0;
+      response_known <= 1'b0;
       memwr_left <= 1'b0;
     end else begin
       new_valid <= req_valid;
@@ -270,6 +273,8 @@ module dir_tracker
       cmp_returned <= cmp_credit;
       mreq_returned <= mreq_credit;
       response_valid <= rsp_valid;
+      response_known <= rsp_valid & ((rsp_opcode == RSP_IHITI) | (rsp_opcode == RSP_IHITSE) | (rsp_opcode == RSP_SHITSE)
+                                   | (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM));
       memwr_left <= memwr_sent;
     end
   end
@@ -303,7 +308,11 @@ module dir_tracker
     response_index <= rsp_ttag[INDEX_W-1:0];
 
     // The response tag and agent are decoded ahead of their registers, because
-    // the entry update behind them is the tracker's longest path.
+    // the entry update behind them is the tracker's longest path. The evict
+    // slots take the opcode decoded too (response_known, response_data), since
+    // a slot's last answer loads its victim release into the lookup register
+    // in the same cycle.
+    response_data <= (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM);
     for (int i = 0; i < ENTRIES; i++) begin
       response_entry[i] <= rsp_ttag == TTAG_W'(i);
     end
@@ -414,9 +423,10 @@ module dir_tracker
     .vic_owner         (vic_owner),
     .vic_sharers       (vic_sharers),
     .snoop_take        (snoop_slot_take),
-    .ack               (ack_slot),
-    .ack_from          (response_from),
-    .ack_data          (ack_data),
+    .rsp_known         (response_known),
+    .rsp_slot          (response_slot),
+    .rsp_from          (response_from),
+    .rsp_data          (response_data),
     .finish_take       (finish_slot_take),
     .finish_sent       (finish_slot_sent),
     .finish_sent_index (finish_sent_index[SLOT_W-1:0]),
@@ -430,7 +440,8 @@ module dir_tracker
     .want_snoop        (slot_want_snoop),
     .want_finish       (slot_want_finish),
     .want_release      (slot_want_release),
-    .release_waiting   (slot_release_waiting),
+    .bank_asking       (victim_asking),
+    .bank_waiting      (victim_waiting),
     .collecting        (slot_collecting),
     .vector            (slot_vector),
     .owner             (slot_owner),
@@ -463,7 +474,8 @@ module dir_tracker
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
     .slot_want_release (slot_want_release),
-    .slot_release_waiting (slot_release_waiting),
+    .victim_asking     (victim_asking),
+    .victim_pending    (victim_waiting),
     .slot_release_take (slot_release_take),
     .lane_wanted       (lane_wanted),
     .read_data         (read_data),
@@ -591,8 +603,6 @@ module dir_tracker
     .slot_owner          (slot_owner),
     .slot_exclusive      (slot_exclusive),
     .ack_entry        (ack_entry),
-    .slot_ack         (ack_slot),
-    .ack_data         (ack_data),
     .ack_index        (ack_index),
     .ack_kept         (ack_kept),
     .ack_forward      (ack_forward),

@@ -18,13 +18,15 @@ module evict_slots
   input  logic [BANKS-1:0][TAG_W-1:0]          vic_tag,
   input  logic [BANKS-1:0]                     vic_exclusive,
   input  logic [BANKS-1:0][AGENT_W-1:0]        vic_owner,
+  // The victim's holders: the owner of an E or M line, else its sharers
   input  logic [BANKS-1:0][AGENTS-1:0]         vic_sharers,
 
   // Snoop, response, finish and release events
   input  logic [SLOTS-1:0]                     snoop_take,
-  input  logic [SLOTS-1:0]                     ack,
-  input  logic [AGENTS-1:0]                    ack_from,
-  input  logic                                 ack_data,
+  input  logic                                 rsp_known,
+  input  logic [SLOTS-1:0]                     rsp_slot,
+  input  logic [AGENTS-1:0]                    rsp_from,
+  input  logic                                 rsp_data,
   input  logic [SLOTS-1:0]                     finish_take,
   input  logic                                 finish_sent,
   input  logic [SLOT_W-1:0]                    finish_sent_index,
@@ -40,7 +42,8 @@ module evict_slots
   output logic [SLOTS-1:0]                     want_snoop,
   output logic [SLOTS-1:0]                     want_finish,
   output logic [SLOTS-1:0]                     want_release,
-  output logic [SLOTS-1:0]                     release_waiting,
+  output logic [BANKS-1:0]                     bank_asking,
+  output logic [BANKS-1:0]                     bank_waiting,
   output logic [SLOTS-1:0]                     collecting,
   output logic [SLOTS-1:0][AGENTS-1:0]         vector,
   output logic [SLOTS-1:0][AGENT_W-1:0]        owner,
@@ -66,25 +69,20 @@ module evict_slots
   logic [SLOTS-1:0][TAG_W-1:0]         tag;
   logic [SLOTS-1:0][AGENTS-1:0]        vector_next;
   logic [SLOTS-1:0]                    load;
-  logic [BANKS-1:0][AGENTS-1:0]        holders;
   logic [SLOTS-1:0]                    released;
   logic [SLOTS-1:0]                    finish_sent_here;
   logic [SLOTS-1:0]                    memwr_here;
+  logic [SLOTS-1:0]                    ack;
   logic [SLOTS-1:0]                    last_answer;
   logic [SLOTS-1:0]                    dirty;
+  logic [SLOTS-1:0]                    release_waiting;
   logic [SLOTS-1:0]                    release_now;
 
-  // Holders of a new victim: the owner of an E or M line, else its sharers
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int a = 0; a < AGENTS; a++) begin
-        holders[b][a] = vic_exclusive[b] ? (vic_owner[b] == AGENT_W'(a)) : vic_sharers[b][a];
-      end
-    end
-  end
-
-  // State decode. An exclusive victim has one holder, its owner, so only its
-  // answer can carry data, and it is always the last answer.
+  // State decode. A slot takes an answer straight from the decoded response
+  // registers, because the victim release that its last answer asks for is
+  // loaded into the bank's lookup register in the same cycle. An exclusive
+  // victim has one holder, its owner, so only its answer can carry data, and
+  // it is always the last answer.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       busy[s] = state[s] != FREE;
@@ -99,10 +97,15 @@ module evict_slots
       load[s] = vic_valid[s / VICTIM_ENTRIES] & (vic_slot[s / VICTIM_ENTRIES] == 2'(s % VICTIM_ENTRIES));
       finish_sent_here[s] = finish_sent & (finish_sent_index == SLOT_W'(s));
       memwr_here[s] = memwr_done & (memwr_done_index == SLOT_W'(s));
-      last_answer[s] = ack[s] & ((vector[s] & ~ack_from) == '0);
-      dirty[s] = ack_data & exclusive[s];
+      ack[s] = rsp_known & rsp_slot[s] & (state[s] == COLLECT) & ((vector[s] & rsp_from) != '0);
+      last_answer[s] = ack[s] & ((vector[s] & ~rsp_from) == '0);
+      dirty[s] = rsp_data & exclusive[s];
       release_now[s] = (last_answer[s] & ~dirty[s]) | ((state[s] == MEMWR_WAIT) & memwr_here[s]);
       want_release[s] = release_waiting[s] | release_now[s];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_asking[b] = |want_release[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
+      bank_waiting[b] = |release_waiting[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
     end
   end
 
@@ -121,7 +124,7 @@ module evict_slots
         COLLECT: begin
           // The vector holds the holders still to answer
           if (ack[s]) begin
-            vector_next[s] = vector[s] & ~ack_from;
+            vector_next[s] = vector[s] & ~rsp_from;
             if (last_answer[s]) begin
               if (dirty[s]) begin
                 state_next[s] = FINISH;
@@ -161,8 +164,8 @@ module evict_slots
 
       // The bank reuses victim entry k only after its victim release is back
       if (load[s]) begin
-        state_next[s] = (holders[s / VICTIM_ENTRIES] == '0) ? RELEASE : SNOOP;
-        vector_next[s] = holders[s / VICTIM_ENTRIES];
+        state_next[s] = (vic_sharers[s / VICTIM_ENTRIES] == '0) ? RELEASE : SNOOP;
+        vector_next[s] = vic_sharers[s / VICTIM_ENTRIES];
       end
     end
   end

@@ -34,9 +34,11 @@ module tracker_issue
   output logic [1:0]                             pick_valid,
   output logic [1:0][INDEX_W-1:0]                pick_index,
 
-  // Evict slots that ask for a victim release, and those left waiting
+  // Evict slots that ask for a victim release, banks with such a slot, and
+  // banks with one left waiting
   input  logic [SLOTS-1:0]                       slot_want_release,
-  input  logic [SLOTS-1:0]                       slot_release_waiting,
+  input  logic [BANKS-1:0]                       victim_asking,
+  input  logic [BANKS-1:0]                       victim_pending,
   output logic [SLOTS-1:0]                       slot_release_take,
 
   // Payload read port of each lane, used by the picks above and otherwise
@@ -93,10 +95,10 @@ module tracker_issue
   lookup_t [1:0]                         stage_lookup;
 
   // Victim releases
-  logic [BANKS-1:0]                      victim_pending;
   logic [BANKS-1:0][VICTIM_ENTRIES-1:0]  victim_first;
   logic [BANKS-1:0][1:0]                 victim_slot;
   logic [BANKS-1:0]                      stage_here;
+  logic [BANKS-1:0]                      stage_release_here;
   logic [BANKS-1:0]                      victim_go;
 
   // New requests and credits
@@ -124,8 +126,8 @@ module tracker_issue
   assign served_next[1] = (phase + 2'd1) ^ 2'd2;
 
   // Victim releases need no payload. One goes in the cycle that its slot
-  // asks, unless a pick holds the bank's slot, and one left waiting holds
-  // off the bank's next picks.
+  // asks, ahead of new requests, unless a pick holds the bank's slot. One
+  // left waiting holds off the bank's next picks.
   for (genvar b = 0; b < BANKS; b++) begin : g_victim
     first_one #(
       .WIDTH (VICTIM_ENTRIES)
@@ -142,10 +144,11 @@ module tracker_issue
       .index  (victim_slot[b])
     );
 
-    assign victim_pending[b] = |slot_release_waiting[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
     assign stage_here[b] = (stage_valid[0] & (stage_bank[0] == 2'(b))) | (stage_valid[1] & (stage_bank[1] == 2'(b)));
-    assign victim_go[b] = (|victim_first[b]) & ~stage_here[b];
-    assign slot_release_take[b*VICTIM_ENTRIES +: VICTIM_ENTRIES] = victim_first[b] & {VICTIM_ENTRIES{~stage_here[b]}};
+    assign stage_release_here[b] = (stage_valid[0] & stage_release[0] & (stage_bank[0] == 2'(b)))
+                                 | (stage_valid[1] & stage_release[1] & (stage_bank[1] == 2'(b)));
+    assign victim_go[b] = victim_asking[b] & ~stage_here[b];
+    assign slot_release_take[b*VICTIM_ENTRIES +: VICTIM_ENTRIES] = victim_first[b] & {VICTIM_ENTRIES{victim_go[b]}};
   end
 
   // New requests
@@ -330,9 +333,7 @@ module tracker_issue
         lookup_next[b] = new_lookup;
       end
       lk_valid_next[b] = slot_busy[b] | issue[0][b] | issue[1][b];
-      release_loading[b] = (stage_valid[0] & stage_release[0] & (stage_bank[0] == 2'(b)))
-                         | (stage_valid[1] & stage_release[1] & (stage_bank[1] == 2'(b)))
-                         | victim_go[b];
+      release_loading[b] = stage_release_here[b] | victim_go[b];
       request_result[b] = result_valid[b] & (result_kind[b] != RS_RELEASED);
     end
   end

@@ -735,7 +735,7 @@ module tracker_tb;
     vic_tag[b*TAG_W +: TAG_W] <= r.line[39:9];
     vic_state[b*2 +: 2] <= r.exclusive ? ST_E : ST_S;
     vic_owner[b*AGENT_W +: AGENT_W] <= AGENT_W'(r.owner);
-    vic_sharers[b*AGENTS +: AGENTS] <= r.exclusive ? 16'($urandom()) : r.targets;
+    vic_sharers[b*AGENTS +: AGENTS] <= r.targets;
   endtask
 
   // ---------------------------------------------------------------------
@@ -913,7 +913,7 @@ module tracker_tb;
         vic_tag[b*TAG_W +: TAG_W] <= r.line[39:9];
         vic_state[b*2 +: 2] <= r.exclusive ? (($urandom_range(1, 0) != 0) ? ST_M : ST_E) : ST_S;
         vic_owner[b*AGENT_W +: AGENT_W] <= r.exclusive ? AGENT_W'(r.owner) : AGENT_W'($urandom_range(15, 0));
-        vic_sharers[b*AGENTS +: AGENTS] <= r.exclusive ? 16'($urandom()) : r.targets;
+        vic_sharers[b*AGENTS +: AGENTS] <= r.targets;
         if (r.targets == 0) begin
           plan_finish(slot_tag);
         end
