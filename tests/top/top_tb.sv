@@ -1,4 +1,4 @@
-// Unit bench of the slice top with stand-in partitions
+// Unit bench of the slice top, with stand-in partitions or, for the rate runs, the slice's own
 `timescale 1ns / 1ps
 
 module top_tb;
@@ -101,6 +101,13 @@ module top_tb;
   longint last_mreq_cycle;
   logic [6:0] memwr_ttag[logic [7:0]];
 
+  // Requests sent and still open, for the rate streams
+  bit     cfg_quiet;
+  longint host_flits;
+  longint device_flits;
+  int     open_pairs[logic [43:0]];
+  logic [39:0] open_line[logic [11:0]];
+
   // Egress monitors
   int     cmp_waiting [8];
   int     mreq_waiting [8];
@@ -180,13 +187,13 @@ module top_tb;
 
   // Sends a request and records what must come out for it
   task automatic send_request(input bit device, input logic [4:0] opcode, input logic [39:0] line,
-                              input bit expect_error = 1'b0);
+                              input bit expect_error = 1'b0, input int cluster_choice = -1);
     logic [2:0]  cluster;
     logic [7:0]  txn;
     logic [3:0]  agent;
     logic [23:0] attr;
     logic        home;
-    cluster = 3'($urandom_range(0, 6));
+    cluster = (cluster_choice < 0) ? 3'($urandom_range(0, 6)) : 3'(cluster_choice);
     attr = 24'($urandom());
     if (device) begin
       txn = 8'(device_txn % 240);
@@ -197,6 +204,8 @@ module top_tb;
     end
     agent = {device, cluster};
     home = home_of(line);
+    open_pairs[{agent, line}] = open_pairs.exists({agent, line}) ? open_pairs[{agent, line}] + 1 : 1;
+    open_line[{agent, txn}] = line;
     if (device) begin
       device_queue.push_back(request_flit(opcode, cluster, txn, line, attr));
     end else begin
@@ -215,6 +224,26 @@ module top_tb;
       end
     end
   endtask
+
+  // A request is open until its completion or MemRd leaves the slice
+  function automatic void close_request(logic [3:0] agent, logic [7:0] txn);
+    logic [43:0] pair;
+    if (!open_line.exists({agent, txn})) begin
+      return;
+    end
+    pair = {agent, open_line[{agent, txn}]};
+    open_line.delete({agent, txn});
+    if (open_pairs.exists(pair)) begin
+      open_pairs[pair]--;
+      if (open_pairs[pair] == 0) begin
+        open_pairs.delete(pair);
+      end
+    end
+  endfunction
+
+  function automatic bit pair_open(logic [3:0] agent, logic [39:0] line);
+    return open_pairs.exists({agent, line});
+  endfunction
 
   task automatic step(input int count = 1);
     repeat (count) @(posedge clk);
@@ -317,9 +346,10 @@ module top_tb;
     cmp_due.push_back(cycle + credit_delay);
     cmp_count++;
     last_cmp_cycle = cycle;
-    if (flit[CMP_DEST_LSB +: 4] == {1'b0, CFG_CLUSTER}) begin
+    if (!cfg_quiet && flit[CMP_DEST_LSB +: 4] == {1'b0, CFG_CLUSTER}) begin
       cfg_replies.push_back(flit);
     end else if (expected_cmp.exists(flit)) begin
+      close_request(flit[CMP_DEST_LSB +: 4], flit[CMP_TXN_LSB +: 8]);
       expected_cmp[flit]--;
       if (expected_cmp[flit] == 0) begin
         expected_cmp.delete(flit);
@@ -361,6 +391,9 @@ module top_tb;
       fail("memwr_sent_ttag does not match the MemWr on the pins");
     end
     if (expected_mreq.exists(flit)) begin
+      if (flit[2:0] == MEM_RD) begin
+        close_request(flit[MREQ_AGENT_LSB +: 4], flit[MREQ_TXN_LSB +: 8]);
+      end
       expected_mreq[flit]--;
       if (expected_mreq[flit] == 0) begin
         expected_mreq.delete(flit);
@@ -448,12 +481,14 @@ module top_tb;
         hreq_valid = 1'b1;
         hreq_flit = host_queue.pop_front();
         host_credits--;
+        host_flits++;
         host_sent_cycle = cycle;
       end
       if (device_queue.size() != 0 && device_credits > 0) begin
         dreq_valid = 1'b1;
         dreq_flit = device_queue.pop_front();
         device_credits--;
+        device_flits++;
         device_sent_cycle = cycle;
       end
       if (response_queue.size() != 0 && response_credits > 0) begin
@@ -1078,6 +1113,136 @@ module top_tb;
     check_credits_returned("fairness");
   endtask
 
+  // Rate streams through the slice's own partitions. Every output receiver
+  // gives each credit back one cycle after its flit.
+
+  function automatic logic [39:0] line_at(int bank, int set, logic [30:0] tag);
+    logic [39:0] line;
+    line = {tag, 7'(set), 2'b00};
+    line[1:0] = 2'(bank) ^ line[10:9];
+    return line;
+  endfunction
+
+  // Each cycle hreq takes a stale PutS from one of host clusters host_low to
+  // host_high to a line drawn at random from host_pool, and dreq a GetS from
+  // the owner of the next line of device_pool in turn (device cluster n % 8
+  // owns line n). Returns the flits taken at the pins over the window.
+  task automatic run_stream(input logic [39:0] host_pool[$], input int host_low, input int host_high,
+                            input logic [39:0] device_pool[$], input int warm_up, input int window,
+                            output longint host_taken, output longint device_taken);
+    int     turn;
+    longint host_start;
+    longint device_start;
+    turn = 0;
+    host_start = host_flits;
+    device_start = device_flits;
+    for (int c = 0; c < warm_up + window; c++) begin
+      if (c == warm_up) begin
+        host_start = host_flits;
+        device_start = device_flits;
+      end
+      if (host_pool.size() != 0 && host_queue.size() == 0) begin
+        logic [39:0] line;
+        int          free[$];
+        for (int attempt = 0; attempt < 8 && free.size() == 0; attempt++) begin
+          line = host_pool[$urandom_range(0, host_pool.size() - 1)];
+          for (int cluster = host_low; cluster <= host_high; cluster++) begin
+            if (!pair_open({1'b0, 3'(cluster)}, line)) begin
+              free.push_back(cluster);
+            end
+          end
+        end
+        if (free.size() != 0) begin
+          send_request(1'b0, OP_PUTS, line, 1'b0, free[$urandom_range(0, free.size() - 1)]);
+        end
+      end
+      if (device_pool.size() != 0 && device_queue.size() == 0
+          && !pair_open({1'b1, 3'(turn % 8)}, device_pool[turn % device_pool.size()])) begin
+        send_request(1'b1, OP_GETS, device_pool[turn % device_pool.size()], 1'b0, turn % 8);
+        turn++;
+      end
+      step();
+    end
+    host_taken = host_flits - host_start;
+    device_taken = device_flits - device_start;
+  endtask
+
+  // One bank: stale PutS from host clusters 3 to 7 to 78 lines of the bank
+  task automatic test_slice_bank_rate();
+    logic [39:0] pool[$];
+    logic [39:0] none[$];
+    longint      host_taken;
+    longint      device_taken;
+
+    rst_drive = 1'b0;
+    step(RESET_MIN_CYCLES);
+    rst_drive = 1'b1;
+    wait_started();
+    cfg_quiet = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pool.delete();
+      for (int n = 0; n < 78; n++) begin
+        pool.push_back(line_at(bank, (n * 37 + bank) % 128, 31'h1000 + 31'(bank * 128 + n)));
+      end
+      run_stream(pool, 3, 7, none, 300, 4000, host_taken, device_taken);
+      $display("slice_bank_rate bank %0d: %0d requests in 4000 cycles, %.3f a cycle", bank, host_taken,
+               real'(host_taken) / 4000.0);
+      if (host_taken < 3960) begin
+        fail($sformatf("bank %0d took %.3f requests a cycle, below 0.99", bank, real'(host_taken) / 4000.0));
+      end
+      drain("bank rate", 2000);
+    end
+    cfg_quiet = 1'b0;
+    check_credits_returned("bank rate");
+  endtask
+
+  // Two banks: device clusters take 64 lines of bank B in E, then hreq sends
+  // stale PutS from host clusters 0 to 7 to 40 unheld lines of bank A while
+  // dreq sends GetS from the owners of the 64 lines in turn
+  task automatic test_slice_pair_rate();
+    logic [39:0] host_pool[$];
+    logic [39:0] device_pool[$];
+    logic [39:0] none[$];
+    longint      host_taken;
+    longint      device_taken;
+    int          pair;
+
+    rst_drive = 1'b0;
+    step(RESET_MIN_CYCLES);
+    rst_drive = 1'b1;
+    wait_started();
+    cfg_quiet = 1'b1;
+    pair = 0;
+    for (int bank_a = 0; bank_a < BANKS; bank_a++) begin
+      for (int bank_b = 0; bank_b < BANKS; bank_b++) begin
+        if (bank_a == bank_b) begin
+          continue;
+        end
+        host_pool.delete();
+        device_pool.delete();
+        for (int n = 0; n < 40; n++) begin
+          host_pool.push_back(line_at(bank_a, (n * 37 + pair) % 128, 31'h2000 + 31'(pair * 128 + n)));
+        end
+        for (int n = 0; n < 64; n++) begin
+          device_pool.push_back(line_at(bank_b, n, 31'h4000 + 31'(pair * 128 + n)));
+          send_request(1'b1, OP_GETS, device_pool[n], 1'b0, n % 8);
+        end
+        drain("pair rate warm-up", 2000);
+        run_stream(host_pool, 0, 7, device_pool, 300, 3000, host_taken, device_taken);
+        $display("slice_pair_rate banks %0d and %0d: %0d and %0d requests in 3000 cycles, %.3f a cycle", bank_a,
+                 bank_b, host_taken, device_taken, real'(host_taken + device_taken) / 3000.0);
+        if (host_taken + device_taken < 5940) begin
+          fail($sformatf("banks %0d and %0d took %.3f requests a cycle, below 1.98", bank_a, bank_b,
+                         real'(host_taken + device_taken) / 3000.0));
+        end
+        drain("pair rate", 2000);
+        pair++;
+      end
+    end
+    cfg_quiet = 1'b0;
+    check_credits_returned("pair rate");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -1090,6 +1255,8 @@ module top_tb;
       "config": test_config();
       "bist": test_bist();
       "fairness": test_fairness();
+      "slice_bank_rate": test_slice_bank_rate();
+      "slice_pair_rate": test_slice_pair_rate();
       default: fail({"unknown test ", test});
     endcase
     step(20);

@@ -49,7 +49,7 @@ run_test() {
 }
 
 sim() {
-  local tests=${*:-"latency init same_line snoop retry evict memwr_hold uncorrectable unexpected credits cfg bist random"}
+  local tests=${*:-"latency init same_line snoop retry evict memwr_hold uncorrectable unexpected credits bank_rate pair_rate cfg bist random"}
   for entries in 40 32 48; do
     if ! build_bench "$entries"; then
       echo "bench build FAIL for $entries entries (see $build/logs/build_$entries.log)"
@@ -67,6 +67,8 @@ sim() {
   run_test 48 random 6
   run_test 32 same_line 7
   run_test 48 snoop 8
+  run_test 32 bank_rate 11
+  run_test 32 pair_rate 12
   run_test 40 bist 9 +stuck_macro=u_payload_device +stuck_bit=13 +stuck_value=1
   run_test 40 bist 10 +stuck_macro=u_payload_host +stuck_bit=60 +stuck_value=0
 }

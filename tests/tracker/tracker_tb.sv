@@ -212,6 +212,9 @@ module tracker_tb;
   bit         random_dispatch;
   bit         strict_retry;
 
+  // Cycles added between a bank queue's pop and its credit pulse
+  int         credit_lag;
+
   // Coverage of the paths that the tests must reach
   int         covered_retry_moved;
   int         covered_retry_moved_alone;
@@ -387,6 +390,8 @@ module tracker_tb;
   bit         victim_busy [BANKS][VICTIM_ENTRIES];
   int         bank_cmp_queue [BANKS];
   int         bank_mreq_queue [BANKS];
+  int         cmp_credit_due [BANKS][$];
+  int         mreq_credit_due [BANKS][$];
   int         release_seen_cycles [BANKS][$];
   int         init_history [$];
 
@@ -404,6 +409,7 @@ module tracker_tb;
   // Retry bookkeeping per tracker tag
   int         lookup_seen [RECORDS];
   bit         retry_pending [RECORDS];
+  bit         lookup_open [RECORDS];
 
   // Tracker egress queues
   int         snp_queue;
@@ -834,6 +840,10 @@ module tracker_tb;
         if (retry_pending[l.ttag]) begin
           check_replay(b, l.ttag);
         end
+        if (lookup_open[l.ttag]) begin
+          fail($sformatf("second lookup for tag %0d before the result of its first", l.ttag));
+        end
+        lookup_open[l.ttag] = 1'b1;
         lookup_seen[l.ttag] = cycle;
       end else begin
         int ttag;
@@ -1028,6 +1038,9 @@ module tracker_tb;
       if (bank_cmp_queue[b] > BANK_QUEUE_DEPTH || bank_mreq_queue[b] > BANK_QUEUE_DEPTH) begin
         fail($sformatf("bank %0d lookup issued without a free egress slot", b));
       end
+      if (shown[b].kind != RS_RELEASED) begin
+        lookup_open[shown[b].ttag] = 1'b0;
+      end
       case (shown[b].kind)
         RS_DONE, RS_ERROR: retire_request(shown[b].ttag);
         RS_RELEASED: begin
@@ -1080,10 +1093,18 @@ module tracker_tb;
       stage_one[b] = arriving[b];
       if (bank_cmp_queue[b] > 0 && $urandom_range(99, 0) < drain_rate) begin
         bank_cmp_queue[b]--;
-        bank_cmp_credit[b] <= 1'b1;
+        cmp_credit_due[b].push_back(cycle + 1 + credit_lag);
       end
       if (bank_mreq_queue[b] > 0 && $urandom_range(99, 0) < drain_rate) begin
         bank_mreq_queue[b]--;
+        mreq_credit_due[b].push_back(cycle + 1 + credit_lag);
+      end
+      if (cmp_credit_due[b].size() > 0 && cmp_credit_due[b][0] <= cycle + 1) begin
+        void'(cmp_credit_due[b].pop_front());
+        bank_cmp_credit[b] <= 1'b1;
+      end
+      if (mreq_credit_due[b].size() > 0 && mreq_credit_due[b][0] <= cycle + 1) begin
+        void'(mreq_credit_due[b].pop_front());
         bank_mreq_credit[b] <= 1'b1;
       end
     end
@@ -1240,8 +1261,65 @@ module tracker_tb;
     return (pick & 1) ? REQ_GETM : REQ_GETS;
   endfunction
 
+  // Rate streams, as many requests a cycle as entry credits allow. Lane 0
+  // sends stale PutS from the host agents of stream_agents to lines drawn at
+  // random from its pool, and lane 1 sends GetS to the lines of its pool in
+  // turn, each from its own device agent. An agent never has two requests
+  // open to one line.
+  int         stream_lanes;
+  longint     stream_pool [2][$];
+  int         stream_agents [$];
+  int         stream_turn;
+  int         stream_sent [2];
+
+  function automatic bit agent_open(input int agent, input longint line);
+    if (!line_queue.exists(line)) begin
+      return 1'b0;
+    end
+    foreach (line_queue[line][n]) begin
+      if (requests[line_queue[line][n]].agent == agent) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_stream();
+    if (stream_lanes[0] && entry_credits > 0) begin
+      longint line;
+      int     free [$];
+      for (int attempt = 0; attempt < 8 && free.size() == 0; attempt++) begin
+        line = stream_pool[0][$urandom_range(stream_pool[0].size() - 1, 0)];
+        foreach (stream_agents[n]) begin
+          if (!agent_open(stream_agents[n], line)) begin
+            free.push_back(stream_agents[n]);
+          end
+        end
+      end
+      if (free.size() > 0) begin
+        new_request(0, REQ_PUTS, free[$urandom_range(free.size() - 1, 0)], line, 1'b0, 1'b0, 1'b0);
+        stream_sent[0]++;
+      end
+    end
+    if (stream_lanes[1] && entry_credits > 0) begin
+      longint line;
+      int     agent;
+      line = stream_pool[1][stream_turn % stream_pool[1].size()];
+      agent = 8 + stream_turn % 8;
+      if (!agent_open(agent, line)) begin
+        new_request(1, REQ_GETS, agent, line, 1'b0, 1'b0, 1'b0);
+        stream_sent[1]++;
+        stream_turn++;
+      end
+    end
+  endtask
+
   task automatic drive_dispatch();
     req_valid <= '0;
+    if (stream_lanes != 0) begin
+      drive_stream();
+      return;
+    end
     if (directed_queue.size() > 0) begin
       bit [1:0] used;
       if (directed_wait > 0) begin
@@ -1512,10 +1590,47 @@ module tracker_tb;
     end
   endtask
 
+  // Rate of a stream after its warm-up: requests taken on each lane and
+  // lookups sent to each bank over the window
+  task automatic measure_stream(input int warm_up, input int window, output int taken [2],
+                                output int lookups [BANKS]);
+    int start [2];
+    for (int b = 0; b < BANKS; b++) begin
+      lookups[b] = 0;
+    end
+    wait_cycles(warm_up);
+    start = stream_sent;
+    repeat (window) begin
+      @(posedge clk);
+      for (int b = 0; b < BANKS; b++) begin
+        lookups[b] += int'(lk_valid[b]);
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      taken[lane] = stream_sent[lane] - start[lane];
+    end
+    stream_lanes = 0;
+  endtask
+
+  // Streams with no snoop, retry or eviction, every bank queue giving its
+  // credit back as the slice's egress does when its output never waits
+  task automatic rate_settings();
+    snoop_rate = 0;
+    retry_rate = 0;
+    victim_rate = 0;
+    error_rate = 0;
+    drain_rate = 100;
+    egress_rate = 100;
+    credit_lag = 1;
+    wait_cycles(INIT_CYCLES + 20);
+  endtask
+
   initial begin
     int seed;
     logic [31:0] data;
     logic [1:0] fault_mask;
+    int taken [2];
+    int lookups [BANKS];
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
@@ -1543,6 +1658,10 @@ module tracker_tb;
     memwr_hold_max = 0;
     random_dispatch = 1'b0;
     strict_retry = 1'b0;
+    credit_lag = 0;
+    stream_lanes = 0;
+    stream_turn = 0;
+    stream_sent = '{0, 0};
     mreq_hold = -1;
     init_release_cycle = 12 + INIT_CYCLES;
 
@@ -1555,6 +1674,7 @@ module tracker_tb;
       ttag_request[t] = -1;
       records[t] = '{default: 0};
       retry_pending[t] = 1'b0;
+      lookup_open[t] = 1'b0;
       lookup_seen[t] = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -1760,6 +1880,62 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
+      end
+
+      // One bank takes a lookup every cycle from a stream of stale PutS to
+      // 78 lines, many of which park behind an open request to their line
+      "bank_rate": begin
+        rate_settings();
+        for (int b = 0; b < BANKS; b++) begin
+          real rate;
+          stream_pool[0].delete();
+          for (int n = 0; n < 78; n++) begin
+            stream_pool[0].push_back(line_from(b, (n * 37 + b) % 128, 40'h1000 + 40'(b * 128 + n)));
+          end
+          stream_agents = '{3, 4, 5, 6, 7};
+          stream_lanes = 1;
+          measure_stream(300, 4000, taken, lookups);
+          rate = real'(taken[0]) / 4000.0;
+          $display("bank_rate bank %0d: %0d requests and %0d lookups in 4000 cycles, %.3f a cycle", b, taken[0],
+                   lookups[b], rate);
+          if (taken[0] < 3960) begin
+            fail($sformatf("bank %0d took %.3f requests a cycle, below 0.99", b, rate));
+          end
+          drain(2000);
+        end
+      end
+
+      // Two banks take a lookup every cycle each: stale PutS from host agents
+      // to 40 lines of bank A on lane 0, GetS to 64 lines of bank B in turn
+      // on lane 1, for every ordered pair of banks
+      "pair_rate": begin
+        rate_settings();
+        for (int a = 0; a < BANKS; a++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            real rate;
+            if (a == b) begin
+              continue;
+            end
+            stream_pool[0].delete();
+            stream_pool[1].delete();
+            for (int n = 0; n < 40; n++) begin
+              stream_pool[0].push_back(line_from(a, (n * 37 + b) % 128, 40'h2000 + 40'(a * 512 + b * 64 + n)));
+            end
+            for (int n = 0; n < 64; n++) begin
+              stream_pool[1].push_back(line_from(b, n * 2, 40'h4000 + 40'(a * 512 + b * 64 + n)));
+            end
+            stream_agents = '{0, 1, 2, 3, 4, 5, 6, 7};
+            stream_lanes = 3;
+            measure_stream(300, 3000, taken, lookups);
+            rate = real'(taken[0] + taken[1]) / 3000.0;
+            $display("pair_rate banks %0d and %0d: %0d and %0d requests, %0d and %0d lookups in 3000 cycles, %.3f a cycle",
+                     a, b, taken[0], taken[1], lookups[a], lookups[b], rate);
+            if (taken[0] + taken[1] < 5940) begin
+              fail($sformatf("banks %0d and %0d took %.3f requests a cycle, below 1.98", a, b, rate));
+            end
+            drain(2000);
+          end
+        end
       end
 
       // Register access timing and contents
