@@ -386,6 +386,8 @@ Throughput
 
 The slice accepts two requests a cycle when they go to different banks, one on each request channel. That takes an input buffer deeper than the credit loop, two allocations and two address matches a cycle in the tracker, one payload SRAM for each lane, and enough egress room for each bank to run one lookup a cycle. Each output channel carries one flit a cycle. The workload that measures the rate therefore mixes reads that end in MemRd with upgrades and Puts that end in a completion.
 
+A request that can't go from the tracker's input register straight into its bank's lookup register waits in its entry. That happens when it is parked behind a live entry of its line, after a retry, and when a release or replay holds the bank's slot in that cycle, since those go first. Each payload lane picks one waiting entry a cycle from any bank, two cycles before the lookup register is loaded. A bank therefore stays idle while an entry waits for it only when the entry's lane picks for another bank or reads for a snoop or a finish, or when the bank has no queue credit. When both lanes pick for one bank, a release goes before a replay, and otherwise the lanes take turns. A replay takes its bank's queue credits in the cycle its lookup is loaded, as a new request does, so both run on the bank queue loop in the table below.
+
 Every credit loop must be covered by the buffer behind it. The table gives each loop from the cycle in which a slot is taken to the first cycle in which its credit can be used again.
 
 .. list-table::

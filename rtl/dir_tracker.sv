@@ -206,6 +206,8 @@ module dir_tracker
   // Issue
   logic [1:0]                               pick_valid;
   logic [1:0][INDEX_W-1:0]                  pick_index;
+  logic [1:0]                               take_valid;
+  logic [1:0][INDEX_W-1:0]                  take_index;
   logic [BANKS-1:0][RELEASE_COUNT_W-1:0]    release_count;
   logic [BANKS-1:0]                         release_loading;
   lookup_t [BANKS-1:0]                      lookup;
@@ -348,8 +350,8 @@ module dir_tracker
     .alloc_chained          (same_line),
     .link                   (link),
     .free_index             (free_index),
-    .pick_valid             (pick_valid),
-    .pick_index             (pick_index),
+    .pick_valid             (take_valid),
+    .pick_index             (take_index),
     .release_count          (release_count),
     .release_loading        (release_loading),
     .result_valid           (result_valid),
@@ -464,6 +466,8 @@ module dir_tracker
     .entry_forwarded   (entry_forwarded),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
+    .take_valid        (take_valid),
+    .take_index        (take_index),
     .slot_want_release (slot_want_release),
     .slot_release_take (slot_release_take),
     .lane_wanted       (lane_wanted),

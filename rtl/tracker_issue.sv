@@ -1,9 +1,10 @@
 // Lookup issue to the four banks. A new request goes from the tracker input
 // register straight into the bank's lookup register when it needs no wait,
 // the bank's slot is free and the bank has credits. Releases and replays are
-// picked two cycles ahead, one for each payload lane, read their payload word
-// on the way and take the slot before any new request. Each lane serves one
-// bank a cycle in a fixed rotation, so the two lanes never pick for one bank.
+// picked two cycles ahead, one a cycle for each payload lane from any bank,
+// read their payload word on the way and take the slot before any new
+// request. A pick gives way to a victim release or to the other lane's pick
+// for its bank, and a replay takes its bank's credits only when it is loaded.
 module tracker_issue
   import dir_pkg::*;
   import tracker_pkg::*;
@@ -33,6 +34,8 @@ module tracker_issue
   input  logic [ENTRIES-1:0]                     entry_forwarded,
   output logic [1:0]                             pick_valid,
   output logic [1:0][INDEX_W-1:0]                pick_index,
+  output logic [1:0]                             take_valid,
+  output logic [1:0][INDEX_W-1:0]                take_index,
 
   // Evict slots that wait for a victim release
   input  logic [SLOTS-1:0]                       slot_want_release,
@@ -59,29 +62,31 @@ module tracker_issue
   output lookup_t [BANKS-1:0]                    lookup
 );
 
-  logic [1:0]                            phase;
-  logic [1:0][1:0]                       served;
-  logic [1:0][1:0]                       served_next;
-
   // Picks, two cycles ahead of the lookup register
   logic [1:0][ENTRIES-1:0]               release_waiting;
   logic [1:0][ENTRIES-1:0]               lookup_waiting;
+  logic [1:0][ENTRIES-1:0]               in_flight;
   logic [1:0]                            any_release;
   logic [1:0]                            any_lookup;
-  logic [1:0]                            lookup_ok;
   logic [1:0][ENTRIES-1:0]               candidates;
   logic [1:0][ENTRIES-1:0]               grant;
-  logic [1:0]                            lane_enable;
   logic [1:0]                            pick_any;
   logic [1:0]                            pick_release;
   logic [1:0][INDEX_W-1:0]               grant_index;
+
+  // Stage 1, bank of each pick and who holds its slot
+  logic [1:0][ENTRIES-1:0]               pick_onehot;
+  logic [ENTRIES-1:0][AGENTS+AGENT_W+5:0] entry_fields;
+  logic [1:0][AGENTS+AGENT_W+5:0]        pick_fields;
+  logic [1:0][AGENTS-1:0]                pick_kept;
   logic [1:0][1:0]                       pick_bank;
+  logic                                  same_bank;
+  logic                                  lane_one_first;
+  logic                                  lane_first;
+  logic [1:0]                            pick_keep;
 
   // Stage 2, payload word on the read port
-  logic [1:0][ENTRIES-1:0]               pick_onehot;
-  logic [ENTRIES-1:0][AGENTS+AGENT_W+3:0] release_fields;
-  logic [1:0][AGENTS+AGENT_W+3:0]        pick_fields;
-  logic [1:0][AGENTS-1:0]                pick_kept;
+  logic [1:0][ENTRIES-1:0]               stage_onehot;
   logic [1:0]                            stage_valid;
   logic [1:0]                            stage_release;
   logic [1:0][INDEX_W-1:0]               stage_index;
@@ -102,11 +107,10 @@ module tracker_issue
   // New requests and credits
   logic [1:0][1:0]                       new_bank;
   logic [1:0][BANKS-1:0]                 new_here;
-  logic [BANKS-1:0]                      new_any;
   logic [BANKS-1:0]                      slot_busy;
-  logic [BANKS-1:0]                      reserved;
-  logic [BANKS-1:0]                      credit_for_new;
-  logic [BANKS-1:0]                      credit_for_pick;
+  logic [BANKS-1:0]                      credit_ok;
+  logic [BANKS-1:0]                      stage_take;
+  logic [BANKS-1:0]                      replay_take;
   logic [1:0][BANKS-1:0]                 may_issue;
   logic [1:0][BANKS-1:0]                 issue;
   logic [BANKS-1:0]                      new_take;
@@ -116,12 +120,6 @@ module tracker_issue
   logic [BANKS-1:0][BANK_CREDIT_W-1:0]   mreq_count;
   logic [BANKS-1:0]                      lk_valid_next;
   lookup_t [BANKS-1:0]                   lookup_next;
-
-  // Bank served by each lane this cycle and the next
-  assign served[0] = phase;
-  assign served[1] = phase ^ 2'd2;
-  assign served_next[0] = phase + 2'd1;
-  assign served_next[1] = (phase + 2'd1) ^ 2'd2;
 
   // Victim releases go first in their bank and need no payload
   always_comb begin
@@ -149,24 +147,31 @@ module tracker_issue
     end
     // Lane 1 yields its bank to lane 0 and is replayed later
     new_here[1] = new_here[1] & ~new_here[0];
-    new_any = new_here[0] | new_here[1];
   end
 
-  // A request pick reserves its credits in stage 1, so a new request must
-  // leave them. A pick must leave one for a new request to the same bank.
+  // Every lookup, new or replayed, takes its bank's credits in the cycle it
+  // is loaded, and needs one of each. A stage holds its slot even when its
+  // replay finds no credit, since a new request would find none either.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_ok[b] = init_ok & (cmp_count[b] != '0) & (mreq_count[b] != '0);
+    end
+    for (int lane_index = 0; lane_index < 2; lane_index++) begin
+      take_valid[lane_index] = stage_valid[lane_index] & (stage_release[lane_index] | credit_ok[stage_bank[lane_index]]);
+      take_index[lane_index] = stage_index[lane_index];
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       slot_busy[b] = (stage_valid[0] & (stage_bank[0] == 2'(b)))
                    | (stage_valid[1] & (stage_bank[1] == 2'(b)))
                    | victim_stage_valid[b];
-      reserved[b] = (pick_valid[0] & ~pick_release[0] & (pick_bank[0] == 2'(b)))
-                  | (pick_valid[1] & ~pick_release[1] & (pick_bank[1] == 2'(b)));
-      credit_for_new[b] = (cmp_count[b] > BANK_CREDIT_W'(reserved[b])) & (mreq_count[b] > BANK_CREDIT_W'(reserved[b]));
-      credit_for_pick[b] = init_ok
-                         & (cmp_count[b] > BANK_CREDIT_W'(new_any[b]))
-                         & (mreq_count[b] > BANK_CREDIT_W'(new_any[b]));
+      stage_take[b] = (take_valid[0] & (stage_bank[0] == 2'(b))) | (take_valid[1] & (stage_bank[1] == 2'(b)));
+      replay_take[b] = (take_valid[0] & ~stage_release[0] & (stage_bank[0] == 2'(b)))
+                     | (take_valid[1] & ~stage_release[1] & (stage_bank[1] == 2'(b)));
       for (int lane_index = 0; lane_index < 2; lane_index++) begin
-        may_issue[lane_index][b] = new_here[lane_index][b] & ~slot_busy[b] & credit_for_new[b] & init_ok;
+        may_issue[lane_index][b] = new_here[lane_index][b] & ~slot_busy[b] & credit_ok[b];
         issue[lane_index][b] = may_issue[lane_index][b] & ~new_hit[lane_index];
       end
       new_take[b] = may_issue[0][b] | may_issue[1][b];
@@ -176,18 +181,31 @@ module tracker_issue
     end
   end
 
-  // Stage 0: one pick for each lane, releases before replays. The waiting
-  // entries of each lane's next bank are registered a cycle ahead to keep
-  // the pick short. An entry leaves READY or RELEASE only by a pick, and its
-  // lane serves its bank again only four cycles later, so the copy is never
-  // stale for an entry that could be picked.
+  // Stage 0: one pick a cycle for each lane, from any bank, releases before
+  // replays. The lane's waiting entries are registered a cycle ahead to keep
+  // the pick short. An entry leaves READY or RELEASE only when its stage is
+  // taken, two cycles after its pick, so the copy leaves out the lane's grant
+  // and its picks in stages 1 and 2 and never holds an entry on its way.
+  // Replays to a bank with no credit are left out too, so they can't hold up
+  // the lane.
+  always_comb begin
+    for (int lane_index = 0; lane_index < 2; lane_index++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        stage_onehot[lane_index][i] = stage_index[lane_index] == INDEX_W'(i);
+      end
+      in_flight[lane_index] = (grant[lane_index] & {ENTRIES{pick_any[lane_index]}})
+                            | (pick_onehot[lane_index] & {ENTRIES{pick_valid[lane_index]}})
+                            | (stage_onehot[lane_index] & {ENTRIES{stage_valid[lane_index]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane_index = 0; lane_index < 2; lane_index++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        logic in_group;
-        in_group = (entry_lane[i] == lane_index[0]) & (entry_bank[i] == served_next[lane_index]);
-        release_waiting[lane_index][i] <= want_release[i] & in_group;
-        lookup_waiting[lane_index][i] <= want_lookup[i] & in_group;
+        logic own;
+        own = (entry_lane[i] == lane_index[0]) & ~in_flight[lane_index][i];
+        release_waiting[lane_index][i] <= want_release[i] & own;
+        lookup_waiting[lane_index][i] <= want_lookup[i] & own & credit_ok[entry_bank[i]];
       end
     end
   end
@@ -196,18 +214,15 @@ module tracker_issue
     for (int lane_index = 0; lane_index < 2; lane_index++) begin
       any_release[lane_index] = |release_waiting[lane_index];
       any_lookup[lane_index] = |lookup_waiting[lane_index];
-      lookup_ok[lane_index] = credit_for_pick[served[lane_index]];
-      lane_enable[lane_index] = ~victim_pending[served[lane_index]] & ~lane_wanted[lane_index];
-      // Credits gate only the pick's valid, not the search
       candidates[lane_index] = any_release[lane_index] ? release_waiting[lane_index] : lookup_waiting[lane_index];
-      pick_any[lane_index] = lane_enable[lane_index] & (any_release[lane_index] | (any_lookup[lane_index] & lookup_ok[lane_index]));
+      pick_any[lane_index] = ~lane_wanted[lane_index] & (any_release[lane_index] | any_lookup[lane_index]);
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      release_fields[i] = {entry_vector[i], entry_owner[i], entry_owner_kept[i], entry_uncorrectable[i],
-                           entry_invalidate[i], entry_forwarded[i]};
+      entry_fields[i] = {entry_bank[i], entry_vector[i], entry_owner[i], entry_owner_kept[i], entry_uncorrectable[i],
+                         entry_invalidate[i], entry_forwarded[i]};
     end
   end
 
@@ -230,7 +245,7 @@ module tracker_issue
       .index  (grant_index[lane_index])
     );
 
-    // Stage 1: the entry's snoop outcome for a release
+    // Stage 1: the entry's bank, and its snoop outcome for a release
     always_comb begin
       for (int i = 0; i < ENTRIES; i++) begin
         pick_onehot[lane_index][i] = pick_index[lane_index] == INDEX_W'(i);
@@ -239,12 +254,14 @@ module tracker_issue
 
     onehot_mux #(
       .COUNT (ENTRIES),
-      .WIDTH (AGENTS + AGENT_W + 4)
+      .WIDTH (AGENTS + AGENT_W + 6)
     ) u_pick_fields (
       .select (pick_onehot[lane_index]),
-      .data   (release_fields),
+      .data   (entry_fields),
       .result (pick_fields[lane_index])
     );
+
+    assign pick_bank[lane_index] = pick_fields[lane_index][AGENTS+AGENT_W+5:AGENTS+AGENT_W+4];
 
     // Agents that keep S: the snooped owner, or after an uncorrectable GetS
     // the agents collected in the vector
@@ -259,6 +276,16 @@ module tracker_issue
         pick_kept[lane_index] = owner_onehot & {AGENTS{pick_fields[lane_index][3]}};
       end
     end
+  end
+
+  // A pick is dropped when a victim release holds its bank's slot, or when
+  // both lanes picked one bank. A release then goes before a replay, and
+  // otherwise the lanes take turns.
+  always_comb begin
+    same_bank = pick_valid[0] & pick_valid[1] & (pick_bank[0] == pick_bank[1]);
+    lane_one_first = (pick_release[1] & ~pick_release[0]) | ((pick_release[1] == pick_release[0]) & lane_first);
+    pick_keep[0] = pick_valid[0] & ~victim_pick_valid[pick_bank[0]] & ~(same_bank & lane_one_first);
+    pick_keep[1] = pick_valid[1] & ~victim_pick_valid[pick_bank[1]] & ~(same_bank & ~lane_one_first);
   end
 
   // Stage 2: lookup contents from the payload word
@@ -322,7 +349,7 @@ module tracker_issue
       end else begin
         lookup_next[b] = new_lookup;
       end
-      lk_valid_next[b] = slot_busy[b] | issue[0][b] | issue[1][b];
+      lk_valid_next[b] = stage_take[b] | victim_stage_valid[b] | issue[0][b] | issue[1][b];
       release_loading[b] = (stage_valid[0] & stage_release[0] & (stage_bank[0] == 2'(b)))
                          | (stage_valid[1] & stage_release[1] & (stage_bank[1] == 2'(b)))
                          | victim_stage_valid[b];
@@ -333,7 +360,7 @@ module tracker_issue
   // Control registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= '0;
+      lane_first <= 1'b0;
       pick_valid <= '0;
       stage_valid <= '0;
       victim_pick_valid <= '0;
@@ -346,9 +373,9 @@ module tracker_issue
         release_count[b] <= '0;
       end
     end else begin
-      phase <= phase + 2'd1;
+      lane_first <= lane_first ^ (same_bank & (pick_release[0] == pick_release[1]));
       pick_valid <= pick_any;
-      stage_valid <= pick_valid;
+      stage_valid <= pick_keep;
       victim_pick_valid <= victim_pending;
       victim_stage_valid <= victim_pick_valid;
       lk_valid <= lk_valid_next;
@@ -359,13 +386,13 @@ module tracker_issue
                       + BANK_CREDIT_W'(request_result[b] & !cmp_used[b])
                       + BANK_CREDIT_W'(refund_pending[b])
                       - BANK_CREDIT_W'(new_take[b])
-                      - BANK_CREDIT_W'(reserved[b]);
+                      - BANK_CREDIT_W'(replay_take[b]);
         mreq_count[b] <= mreq_count[b]
                        + BANK_CREDIT_W'(mreq_credit[b])
                        + BANK_CREDIT_W'(request_result[b] & !mreq_used[b])
                        + BANK_CREDIT_W'(refund_pending[b])
                        - BANK_CREDIT_W'(new_take[b])
-                       - BANK_CREDIT_W'(reserved[b]);
+                       - BANK_CREDIT_W'(replay_take[b]);
         release_count[b] <= release_count[b] + RELEASE_COUNT_W'(release_loading[b]);
       end
     end
@@ -376,7 +403,6 @@ module tracker_issue
     for (int lane_index = 0; lane_index < 2; lane_index++) begin
       pick_release[lane_index] <= any_release[lane_index];
       pick_index[lane_index] <= grant_index[lane_index];
-      pick_bank[lane_index] <= served[lane_index];
       stage_release[lane_index] <= pick_release[lane_index];
       stage_index[lane_index] <= pick_index[lane_index];
       stage_bank[lane_index] <= pick_bank[lane_index];

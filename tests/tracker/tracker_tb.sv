@@ -227,6 +227,10 @@ module tracker_tb;
   int         covered_evict_clean;
   int         covered_uncorrectable;
   int         covered_cmpm;
+  int         covered_pick_tie;
+  int         covered_pick_tie_kinds;
+  int         covered_pick_victim;
+  int         covered_replay_no_credit;
   int         requests_sent;
   int         requests_done;
   int         latency_two;
@@ -1396,6 +1400,15 @@ module tracker_tb;
       if ($countones(lk_valid) >= 2) begin
         covered_dual_issue++;
       end
+      if (dut.u_issue.same_bank) begin
+        covered_pick_tie++;
+        covered_pick_tie_kinds += int'(dut.u_issue.pick_release[0] != dut.u_issue.pick_release[1]);
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        covered_pick_victim += int'(dut.u_issue.pick_valid[lane]
+                                    & dut.u_issue.victim_pick_valid[dut.u_issue.pick_bank[lane]]);
+        covered_replay_no_credit += int'(dut.u_issue.stage_valid[lane] & ~dut.u_issue.take_valid[lane]);
+      end
       begin
         bit misfit;
         misfit = 1'b0;
@@ -1880,6 +1893,9 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
+        if (covered_replay_no_credit == 0) begin
+          fail("no replay reached its lookup register without a credit");
+        end
       end
 
       // One bank takes a lookup every cycle from a stream of stale PutS to
@@ -2012,6 +2028,10 @@ module tracker_tb;
         wait_cycles(20000);
         drain(8000);
         check_unexpected();
+        if (covered_pick_tie_kinds == 0 || covered_pick_victim == 0) begin
+          fail($sformatf("picks not met: %0d picks of a release and a replay to one bank, %0d behind a victim release",
+                         covered_pick_tie_kinds, covered_pick_victim));
+        end
       end
     endcase
 
@@ -2023,6 +2043,8 @@ module tracker_tb;
     $display("cover: snooped done %0d, CmpM %0d, uncorrectable %0d, evict MemWr %0d, evict clean %0d, MemWr held %0d, unexpected %0d",
              covered_snoop_done, covered_cmpm, covered_uncorrectable, covered_evict_memwr, covered_evict_clean,
              covered_memwr_held, expected_unexpected);
+    $display("cover: picks to one bank %0d (a release against a replay %0d), picks behind a victim release %0d, replays with no credit %0d",
+             covered_pick_tie, covered_pick_tie_kinds, covered_pick_victim, covered_replay_no_credit);
     if (errors == 0) begin
       $display("TEST %s ENTRIES=%0d PASS", test_name, ENTRIES);
     end else begin
