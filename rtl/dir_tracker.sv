@@ -198,7 +198,6 @@ module dir_tracker
   logic [SLOTS-1:0]                         slot_want_finish;
   logic [SLOTS-1:0]                         slot_want_release;
   logic [BANKS-1:0]                         victim_asking;
-  logic [BANKS-1:0]                         victim_waiting;
   logic [SLOTS-1:0]                         slot_release_take;
   logic [SLOTS-1:0]                         slot_collecting;
   logic [SLOTS-1:0][AGENTS-1:0]             slot_vector;
@@ -210,6 +209,8 @@ module dir_tracker
   // Issue
   logic [1:0]                               pick_valid;
   logic [1:0][INDEX_W-1:0]                  pick_index;
+  logic [1:0]                               take_valid;
+  logic [1:0][INDEX_W-1:0]                  take_index;
   logic [BANKS-1:0][RELEASE_COUNT_W-1:0]    release_count;
   logic [BANKS-1:0]                         release_loading;
   lookup_t [BANKS-1:0]                      lookup;
@@ -358,8 +359,8 @@ module dir_tracker
     .alloc_chained          (same_line),
     .link                   (link),
     .free_index             (free_index),
-    .pick_valid             (pick_valid),
-    .pick_index             (pick_index),
+    .pick_valid             (take_valid),
+    .pick_index             (take_index),
     .release_count          (release_count),
     .release_loading        (release_loading),
     .result_valid           (result_valid),
@@ -441,7 +442,6 @@ module dir_tracker
     .want_finish       (slot_want_finish),
     .want_release      (slot_want_release),
     .bank_asking       (victim_asking),
-    .bank_waiting      (victim_waiting),
     .collecting        (slot_collecting),
     .vector            (slot_vector),
     .owner             (slot_owner),
@@ -473,9 +473,10 @@ module dir_tracker
     .entry_forwarded   (entry_forwarded),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
+    .take_valid        (take_valid),
+    .take_index        (take_index),
     .slot_want_release (slot_want_release),
     .victim_asking     (victim_asking),
-    .victim_pending    (victim_waiting),
     .slot_release_take (slot_release_take),
     .lane_wanted       (lane_wanted),
     .read_data         (read_data),

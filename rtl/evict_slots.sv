@@ -43,7 +43,6 @@ module evict_slots
   output logic [SLOTS-1:0]                     want_finish,
   output logic [SLOTS-1:0]                     want_release,
   output logic [BANKS-1:0]                     bank_asking,
-  output logic [BANKS-1:0]                     bank_waiting,
   output logic [SLOTS-1:0]                     collecting,
   output logic [SLOTS-1:0][AGENTS-1:0]         vector,
   output logic [SLOTS-1:0][AGENT_W-1:0]        owner,
@@ -105,7 +104,6 @@ module evict_slots
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_asking[b] = |want_release[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
-      bank_waiting[b] = |release_waiting[b*VICTIM_ENTRIES +: VICTIM_ENTRIES];
     end
   end
 
