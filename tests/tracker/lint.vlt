@@ -20,3 +20,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/dir_tracker.sv" -match "*'cfg_wdata'*"
 // Payload word fields that one reader does not need
 lint_off -rule UNUSEDSIGNAL -file "*/snoop_fanout.sv" -match "*'word'*"
 lint_off -rule UNUSEDSIGNAL -file "*/txn_finish.sv" -match "*'word'*"
+
+// Clock gate model: the module carries the kit's cell name, and its enable latch is the
+// cell's own latch
+lint_off -rule DECLFILENAME -file "*tests/cases/icg_model.v"
+lint_off -rule LATCH -file "*tests/cases/icg_model.v"
