@@ -1442,8 +1442,11 @@ module tracker_tb;
     end
   endtask
 
+  // BIST commands change at the falling edge. Verilator runs '<=' in this process as '=', so a
+  // command driven at the rising edge would reach the register files in that same edge, paired
+  // with the previous command's enable held in the clock gate's latch.
   task automatic bist_command(input bit write, input int addr, input bit data);
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b1;
     bist_write <= write;
     bist_addr <= 7'(addr);
@@ -1473,7 +1476,7 @@ module tracker_tb;
     for (int a = 0; a < 128; a++) begin
       bist_command(1'b0, a, 1'b0);
     end
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b0;
     wait_cycles(3);
   endtask
@@ -1491,7 +1494,7 @@ module tracker_tb;
     // A write to word 64 + 5 must leave word 5 at 0
     bist_command(1'b1, 64 + 5, 1'b1);
     bist_command(1'b0, 5, 1'b0);
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b0;
     wait_cycles(3);
     if (bist_fail != expected_fail) begin
