@@ -233,6 +233,7 @@ module tracker_tb;
   int         covered_retry_moved;
   int         covered_retry_moved_alone;
   int         covered_retry_wait;
+  int         covered_retry_replay_next;
   int         covered_dual_issue;
   int         covered_same_cycle_line;
   int         covered_snoop_done;
@@ -244,6 +245,7 @@ module tracker_tb;
   int         covered_pick_tie;
   int         covered_pick_tie_kinds;
   int         covered_stage_yield;
+  int         covered_victim_wait;
   int         covered_replay_no_credit;
   int         requests_sent;
   int         requests_done;
@@ -414,6 +416,7 @@ module tracker_tb;
   lookup_t    stage_one [BANKS];
   lookup_t    stage_two [BANKS];
   bit         victim_busy [BANKS][VICTIM_ENTRIES];
+  bit         victim_waited [BANKS];
   int         bank_cmp_queue [BANKS];
   int         bank_mreq_queue [BANKS];
   int         cmp_credit_due [BANKS][$];
@@ -434,6 +437,7 @@ module tracker_tb;
 
   // Retry bookkeeping per tracker tag
   int         lookup_seen [RECORDS];
+  bit         lookup_replayed [RECORDS];
   bit         retry_pending [RECORDS];
   bit         lookup_open [RECORDS];
 
@@ -998,6 +1002,8 @@ module tracker_tb;
         end
         lookup_open[l.ttag] = 1'b1;
         lookup_seen[l.ttag] = cycle;
+        lookup_replayed[l.ttag] = (dut.u_issue.take_valid[0] && int'(dut.u_issue.take_index[0]) == l.ttag)
+                                || (dut.u_issue.take_valid[1] && int'(dut.u_issue.take_index[1]) == l.ttag);
       end else begin
         int ttag;
         ttag = l.ttag;
@@ -1060,6 +1066,9 @@ module tracker_tb;
       when = release_seen_cycles[b][n];
       if (when > issued && when <= issued + 5) begin
         moved = 1'b1;
+      end
+      if (when == issued + 1 && lookup_replayed[ttag]) begin
+        covered_retry_replay_next++;
       end
       if (when > issued + 5 && when <= cycle - 3) begin
         later = 1'b1;
@@ -1585,6 +1594,19 @@ module tracker_tb;
         covered_pick_tie++;
         covered_pick_tie_kinds += int'(dut.u_issue.pick_release[0] != dut.u_issue.pick_release[1]);
       end
+      // A victim release waits at most one cycle, behind a stage that goes
+      // right after another victim release
+      for (int b = 0; b < BANKS; b++) begin
+        if (dut.u_issue.victim_asking[b] && !dut.u_issue.victim_go[b]) begin
+          covered_victim_wait++;
+          if (victim_waited[b]) begin
+            fail($sformatf("victim release of bank %0d kept waiting a second cycle", b));
+          end
+          victim_waited[b] = 1'b1;
+        end else begin
+          victim_waited[b] = 1'b0;
+        end
+      end
       for (int lane = 0; lane < 2; lane++) begin
         covered_stage_yield += int'(dut.u_issue.stage_valid[lane] & dut.u_issue.stage_yield[lane]);
         covered_replay_no_credit += int'(dut.u_issue.stage_valid[lane] & ~dut.u_issue.stage_loaded[lane] & ~dut.u_issue.stage_yield[lane]);
@@ -1939,6 +1961,10 @@ module tracker_tb;
     plan = real'(11 + delay) / 4.0;
     $display("evict t=%0d: one eviction every %0.2f cycles (plan %0.2f), victim entry held %0.2f cycles on average, evictions from cycle %0d to %0d",
              delay, rate, plan, held, evictions[0], evictions[evictions.size() - 1]);
+    // The first four evictions go at once, and near the end every waiting
+    // request is woken by a release, so the middle shows the sustained rate
+    $display("evict t=%0d: fifth to twenty-fifth eviction, one every %0.2f cycles", delay,
+             real'(evictions[24] - evictions[4]) / 20.0);
     if (rate > plan) begin
       fail($sformatf("t = %0d: one eviction every %0.2f cycles, the plan gives %0.2f", delay, rate, plan));
     end
@@ -1951,6 +1977,15 @@ module tracker_tb;
       send_directed(0, REQ_GETS, line_from(0, gap + 20, 40'h200 + gap), 1, 1'b0, 1'b1);
       send_directed(0, REQ_GETS, line_from(0, gap, 40'h100 + gap), gap, 1'b1, 1'b0);
       send_directed(1, REQ_GETS, line_from(0, gap + 40, 40'h300 + gap), 90, 1'b0, 1'b1);
+      drain(2000);
+    end
+    // The retried request parked behind another to its line, so that its
+    // lookup is a replay that the table takes a cycle after it is loaded
+    for (int gap = 1; gap < 15; gap++) begin
+      send_directed(0, REQ_GETS, line_from(0, gap + 60, 40'h400 + gap), 1, 1'b0, 1'b0);
+      send_directed(1, REQ_GETS, line_from(0, gap + 60, 40'h400 + gap), 0, 1'b1, 1'b0);
+      send_directed(0, REQ_GETS, line_from(0, gap + 80, 40'h500 + gap), gap, 1'b0, 1'b1);
+      send_directed(1, REQ_GETS, line_from(0, gap + 100, 40'h600 + gap), 90, 1'b0, 1'b1);
       drain(2000);
     end
   endtask
@@ -2049,6 +2084,7 @@ module tracker_tb;
       ttag_request[t] = -1;
       records[t] = '{default: 0};
       retry_pending[t] = 1'b0;
+      lookup_replayed[t] = 1'b0;
       lookup_open[t] = 1'b0;
       lookup_seen[t] = 0;
     end
@@ -2191,9 +2227,9 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
-        if (covered_retry_moved_alone == 0 || covered_retry_wait == 0) begin
-          fail($sformatf("retry cases not reached: %0d replays after a release in the window, %0d waits",
-                         covered_retry_moved_alone, covered_retry_wait));
+        if (covered_retry_moved_alone == 0 || covered_retry_wait == 0 || covered_retry_replay_next == 0) begin
+          fail($sformatf("retry cases not reached: %0d replays after a release in the window, %0d waits, %0d releases right after a replay",
+                         covered_retry_moved_alone, covered_retry_wait, covered_retry_replay_next));
         end
       end
 
@@ -2457,14 +2493,14 @@ module tracker_tb;
 
     check_credits_home();
 
-    $display("cover: requests %0d, dual issue %0d, same-cycle line %0d, latency 2: %0d, retry moved %0d (alone %0d), retry wait %0d",
+    $display("cover: requests %0d, dual issue %0d, same-cycle line %0d, latency 2: %0d, retry moved %0d (alone %0d, right after a replay %0d), retry wait %0d",
              requests_sent, covered_dual_issue, covered_same_cycle_line, latency_two, covered_retry_moved,
-             covered_retry_moved_alone, covered_retry_wait);
+             covered_retry_moved_alone, covered_retry_replay_next, covered_retry_wait);
     $display("cover: snooped done %0d, CmpM %0d, uncorrectable %0d, evict MemWr %0d, evict clean %0d, MemWr held %0d, unexpected %0d",
              covered_snoop_done, covered_cmpm, covered_uncorrectable, covered_evict_memwr, covered_evict_clean,
              covered_memwr_held, expected_unexpected);
-    $display("cover: picks to one bank %0d (a release against a replay %0d), stages behind a victim release %0d, replays with no credit %0d",
-             covered_pick_tie, covered_pick_tie_kinds, covered_stage_yield, covered_replay_no_credit);
+    $display("cover: picks to one bank %0d (a release against a replay %0d), stages behind a victim release %0d, victim releases behind a stage %0d, replays with no credit %0d",
+             covered_pick_tie, covered_pick_tie_kinds, covered_stage_yield, covered_victim_wait, covered_replay_no_credit);
     if (errors == 0) begin
       $display("TEST %s ENTRIES=%0d PASS", test_name, ENTRIES);
     end else begin
