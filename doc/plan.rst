@@ -320,7 +320,7 @@ A request that misses takes a way for its line. An invalid way is used first, an
 Retries and releases
 ~~~~~~~~~~~~~~~~~~~~
 
-A request lookup is a retry, with no write, when it must take a way and every way of its set is busy, when its line is in the victim buffer, or when it must evict and no victim entry is free. The tracker counts the releases it sends to each bank, victim releases included, and keeps the count with each lookup. A retry replays at once if the count has moved since its lookup was sent, and otherwise at the next release to that bank. A retry therefore can't wait for a release that has already passed. The tracker sends each bank one lookup a cycle, in this order: releases, replays, new requests.
+A request lookup is a retry, with no write, when it must take a way and every way of its set is busy, when its line is in the victim buffer, or when it must evict and no victim entry is free. The tracker counts the releases it sends to each bank, victim releases included, and keeps the count with each lookup. A retry replays at once if the count has moved since its lookup was sent, and otherwise at the next release to that bank. A retry therefore can't wait for a release that has already passed. The tracker sends each bank one lookup a cycle, in this order: victim releases, releases, replays, new requests. The one exception is the cycle right after a victim release, in which a release or replay that is ready goes ahead of the next victim release, so that the lookup behind a victim release can take the victim entry it frees. A victim release therefore waits at most one cycle.
 
 Every request gets a tracker entry at dispatch. A request whose line matches a live entry is parked and replayed when that entry retires, which serializes the requests to one line. An entry that sends a MemWr stays live, and its release waits, until the egress reports that the MemWr has left the pins. Otherwise a later MemRd to the line from a bank's queue could overtake it. Each bank's memory queue is in order, and a line always maps to one bank.
 
@@ -386,7 +386,7 @@ Throughput
 
 The slice accepts two requests a cycle when they go to different banks, one on each request channel. That takes an input buffer deeper than the credit loop, two allocations and two address matches a cycle in the tracker, one payload SRAM for each lane, and enough egress room for each bank to run one lookup a cycle. Each output channel carries one flit a cycle. The workload that measures the rate therefore mixes reads that end in MemRd with upgrades and Puts that end in a completion.
 
-A request that can't go from the tracker's input register straight into its bank's lookup register waits in its entry. That happens when it is parked behind a live entry of its line, after a retry, and when a release or replay holds the bank's slot in that cycle, since those go first. Each payload lane picks one waiting entry a cycle from any bank, two cycles before the lookup register is loaded. A bank therefore stays idle while an entry waits for it only when the entry's lane picks for another bank or reads for a snoop or a finish, or when the bank has no queue credit. When both lanes pick for one bank, a release goes before a replay, and otherwise the lanes take turns. A replay takes its bank's queue credits in the cycle its lookup is loaded, as a new request does, so both run on the bank queue loop in the table below.
+A request that can't go from the tracker's input register straight into its bank's lookup register waits in its entry. That happens when it is parked behind a live entry of its line, after a retry, and when a victim release, a release or a replay holds the bank's slot in that cycle, since those go first. Each payload lane picks one waiting entry a cycle from any bank, two cycles before the lookup register is loaded. A pick that meets a victim release of its bank in that cycle gives way and is picked again. A bank therefore stays idle while an entry waits for it only when the entry's lane picks for another bank or reads for a snoop or a finish, or when the bank has no queue credit. When both lanes pick for one bank, a release goes before a replay, and otherwise the lanes take turns. A replay takes its bank's queue credits in the cycle its lookup is loaded, as a new request does, so both run on the bank queue loop in the table below.
 
 Every credit loop must be covered by the buffer behind it. The table gives each loop from the cycle in which a slot is taken to the first cycle in which its credit can be used again.
 
@@ -824,4 +824,4 @@ What the models leave out
 
 The message model has one line, three agents and memory queues of two entries, against four in the design. It omits uncorrectable entries, bias, the two homes, configuration and BIST, and it never uses CmpS or CmpE. Agents never drop a line silently and never send GetM from E. The data network, the completion channel and the snoop channel hold one message per agent, which the checks show is never exceeded for one line.
 
-The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.
+The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. It issues an evict slot release ahead of any entry release, while the tracker lets a ready release or replay go first in the cycle right after a victim release. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.

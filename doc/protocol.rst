@@ -141,7 +141,7 @@ Partition interfaces
 Every partition output comes from a flop. The top only wires the partitions together and adds its own registers at its own units.
 
 * Tracker to bank, one lookup a cycle (``lk_*``). ``lk_kind`` is request, release or victim release. A release names the line by its set and tag and carries the state, owner and sharers to write. A victim release names the victim entry in ``lk_ttag[1:0]``. The bank does not register the lookup. It goes through the BIST muxes to the SRAM read address in the same cycle (L0).
-* Bank to tracker, at L3 (``rs_*``, ``vic_*``). ``rs_kind`` is done, snoop, retry, released or error. A snoop result gives the targets, the snoop opcode, the owner, the forward flag and the uncorrectable flag, and the entry written at L2. ``vic_*`` hands an evicted entry to an evict slot in the same cycle as the result that evicted it.
+* Bank to tracker, at L3 (``rs_*``, ``vic_*``). ``rs_kind`` is done, snoop, retry, released or error. A snoop result gives the targets, the snoop opcode, the owner, the forward flag and the uncorrectable flag, and the entry written at L2. ``vic_*`` hands an evicted entry to an evict slot in the same cycle as the result that evicted it, and ``vic_sharers`` carries the victim's holders (its sharers, or the owner's bit for an E or M line).
 * Bank to egress, at L3 (``cmp_*``, ``mreq_*``), complete flits.
 * Tracker and egress credits. The tracker keeps a counter for each bank's completion queue and memory queue, reset to ``BANK_QUEUE_DEPTH``. A request lookup takes one of each, and the egress returns one for each flit that leaves. When the result comes back the top reports which of the two the bank used (``bank_cmp_used``, ``bank_mreq_used``), and the tracker gives back the other.
 * Dispatch to tracker, two lanes, lane 0 host and lane 1 device. ``entry_credit`` returns the number of entries freed in a cycle, and dispatch keeps a counter reset to ``TRACKER_ENTRIES``. A request in lane 0 keeps its payload in the host payload SRAM and one in lane 1 in the device SRAM, at the entry's index.

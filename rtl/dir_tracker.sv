@@ -311,8 +311,8 @@ module dir_tracker
     // The response tag and agent are decoded ahead of their registers, because
     // the entry update behind them is the tracker's longest path. The evict
     // slots take the opcode decoded too (response_known, response_data), since
-    // a slot's last answer loads its victim release into the lookup register
-    // in the same cycle.
+    // a slot's last answer can load its victim release into the lookup
+    // register in the same cycle.
     response_data <= (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM);
     for (int i = 0; i < ENTRIES; i++) begin
       response_entry[i] <= rsp_ttag == TTAG_W'(i);
