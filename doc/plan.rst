@@ -320,7 +320,7 @@ A request that misses takes a way for its line. An invalid way is used first, an
 Retries and releases
 ~~~~~~~~~~~~~~~~~~~~
 
-A request lookup is a retry, with no write, when it must take a way and every way of its set is busy, when its line is in the victim buffer, or when it must evict and no victim entry is free. The tracker counts the releases it sends to each bank, victim releases included, and keeps the count with each lookup. A retry replays at once if the count has moved since its lookup was sent, and otherwise at the next release to that bank. A retry therefore can't wait for a release that has already passed. The tracker sends each bank one lookup a cycle, in this order: victim releases, releases, replays, new requests. The one exception is the cycle right after a victim release, in which a release or replay that is ready goes ahead of the next victim release, so that the lookup behind a victim release can take the victim entry it frees. A victim release therefore waits at most one cycle.
+A request lookup is a retry, with no write, when it must take a way and every way of its set is busy, when its line is in the victim buffer, or when it must evict and no victim entry is free. The tracker counts the releases it sends to each bank, victim releases included, and keeps the count with each lookup. A retry replays at once if the count has moved since its lookup was sent, and otherwise at the next release to that bank. A retry therefore can't wait for a release that has already passed. The tracker sends each bank one lookup a cycle, in this order: victim releases, releases, replays, new requests. The one exception is the cycle right after a victim release, in which a release or replay that is ready goes ahead of the next victim release, so that the lookup behind a victim release can take the victim entry it frees. A bank with a victim release waiting therefore loads one in that cycle or the next.
 
 Every request gets a tracker entry at dispatch. A request whose line matches a live entry is parked and replayed when that entry retires, which serializes the requests to one line. An entry that sends a MemWr stays live, and its release waits, until the egress reports that the MemWr has left the pins. Otherwise a later MemRd to the line from a bank's queue could overtake it. Each bank's memory queue is in order, and a line always maps to one bank.
 

@@ -133,9 +133,9 @@ module tracker_issue
   // the cycle that its slot asks, and a stage of that bank gives way and is
   // picked again later. Only in the cycle after a victim release does a
   // stage that can be loaded go first, so that the lookup behind a release
-  // can take the victim entry it frees. A victim release therefore waits at
-  // most one cycle, and with k slots of a bank asking together the last one
-  // goes within 2k - 2 cycles.
+  // can take the victim entry it frees. A bank with a victim release waiting
+  // therefore loads one in that cycle or the next, and the four it can owe
+  // are all loaded within 7 cycles of asking.
   for (genvar b = 0; b < BANKS; b++) begin : g_victim
     first_one #(
       .WIDTH (VICTIM_ENTRIES)

@@ -1594,8 +1594,7 @@ module tracker_tb;
         covered_pick_tie++;
         covered_pick_tie_kinds += int'(dut.u_issue.pick_release[0] != dut.u_issue.pick_release[1]);
       end
-      // A victim release waits at most one cycle, behind a stage that goes
-      // right after another victim release
+      // A bank with a victim release waiting loads one by the next cycle
       for (int b = 0; b < BANKS; b++) begin
         if (dut.u_issue.victim_asking[b] && !dut.u_issue.victim_go[b]) begin
           covered_victim_wait++;
