@@ -69,6 +69,7 @@ module dir_tracker
   // Bit 1 of each bank's victim state: the victim had an exclusive owner (E or M)
   input  logic [BANKS-1:0]                  vic_exclusive,
   input  logic [BANKS*AGENT_W-1:0]          vic_owner,
+  // The victim's holders: the owner of an E or M line, else its sharers
   input  logic [BANKS*AGENTS-1:0]           vic_sharers,
 
   input  logic [BANKS-1:0]                  bank_init_done,
@@ -148,6 +149,8 @@ module dir_tracker
   logic                                     mreq_returned;
   logic                                     response_valid;
   logic [3:0]                               response_opcode;
+  logic                                     response_known;
+  logic                                     response_data;
   logic [AGENT_W-1:0]                       response_agent;
   logic [INDEX_W-1:0]                       response_index;
   logic [ENTRIES-1:0]                       response_entry;
@@ -194,9 +197,9 @@ module dir_tracker
   logic [SLOTS-1:0]                         slot_want_snoop;
   logic [SLOTS-1:0]                         slot_want_finish;
   logic [SLOTS-1:0]                         slot_want_release;
+  logic [BANKS-1:0]                         victim_asking;
   logic [SLOTS-1:0]                         slot_release_take;
   logic [SLOTS-1:0]                         slot_collecting;
-  logic [SLOTS-1:0]                         slot_memwr;
   logic [SLOTS-1:0][AGENTS-1:0]             slot_vector;
   logic [SLOTS-1:0][AGENT_W-1:0]            slot_owner;
   logic [SLOTS-1:0]                         slot_exclusive;
@@ -206,6 +209,8 @@ module dir_tracker
   // Issue
   logic [1:0]                               pick_valid;
   logic [1:0][INDEX_W-1:0]                  pick_index;
+  logic [1:0]                               take_valid;
+  logic [1:0][INDEX_W-1:0]                  take_index;
   logic [BANKS-1:0][RELEASE_COUNT_W-1:0]    release_count;
   logic [BANKS-1:0]                         release_loading;
   lookup_t [BANKS-1:0]                      lookup;
@@ -224,11 +229,10 @@ module dir_tracker
   logic                                     snoop_read_lane;
   logic [INDEX_W-1:0]                       snoop_read_index;
   logic                                     snoop_entry_take;
-  logic                                     snoop_slot_take;
+  logic [SLOTS-1:0]                         snoop_slot_take;
   logic [INDEX_W-1:0]                       snoop_take_index;
   logic                                     snoop_busy;
   logic                                     ack_entry;
-  logic                                     ack_slot;
   logic [INDEX_W-1:0]                       ack_index;
   logic                                     ack_kept;
   logic                                     ack_forward;
@@ -238,7 +242,7 @@ module dir_tracker
   logic                                     finish_read_lane;
   logic [INDEX_W-1:0]                       finish_read_index;
   logic                                     finish_entry_take;
-  logic                                     finish_slot_take;
+  logic [SLOTS-1:0]                         finish_slot_take;
   logic [INDEX_W-1:0]                       finish_take_index;
   logic                                     finish_entry_sent;
   logic                                     finish_slot_sent;
@@ -258,6 +262,7 @@ module dir_tracker
       cmp_returned <= 1'b0;
       mreq_returned <= 1'b0;
       response_valid <= 1'b0;
+      response_known <= 1'b0;
       memwr_left <= 1'b0;
     end else begin
       new_valid <= req_valid;
@@ -269,6 +274,8 @@ module dir_tracker
       cmp_returned <= cmp_credit;
       mreq_returned <= mreq_credit;
       response_valid <= rsp_valid;
+      response_known <= rsp_valid & ((rsp_opcode == RSP_IHITI) | (rsp_opcode == RSP_IHITSE) | (rsp_opcode == RSP_SHITSE)
+                                   | (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM));
       memwr_left <= memwr_sent;
     end
   end
@@ -302,7 +309,11 @@ module dir_tracker
     response_index <= rsp_ttag[INDEX_W-1:0];
 
     // The response tag and agent are decoded ahead of their registers, because
-    // the entry update behind them is the tracker's longest path.
+    // the entry update behind them is the tracker's longest path. The evict
+    // slots take the opcode decoded too (response_known, response_data), since
+    // a slot's last answer can load its victim release into the lookup
+    // register in the same cycle.
+    response_data <= (rsp_opcode == RSP_SFWDM) | (rsp_opcode == RSP_IFWDM);
     for (int i = 0; i < ENTRIES; i++) begin
       response_entry[i] <= rsp_ttag == TTAG_W'(i);
     end
@@ -348,8 +359,8 @@ module dir_tracker
     .alloc_chained          (same_line),
     .link                   (link),
     .free_index             (free_index),
-    .pick_valid             (pick_valid),
-    .pick_index             (pick_index),
+    .pick_valid             (take_valid),
+    .pick_index             (take_index),
     .release_count          (release_count),
     .release_loading        (release_loading),
     .result_valid           (result_valid),
@@ -413,13 +424,11 @@ module dir_tracker
     .vic_owner         (vic_owner),
     .vic_sharers       (vic_sharers),
     .snoop_take        (snoop_slot_take),
-    .snoop_take_index  (snoop_take_index[SLOT_W-1:0]),
-    .ack_valid         (ack_slot),
-    .ack_index         (ack_index[SLOT_W-1:0]),
-    .ack_forward       (ack_forward),
-    .ack_agent         (ack_agent),
+    .rsp_known         (response_known),
+    .rsp_slot          (response_slot),
+    .rsp_from          (response_from),
+    .rsp_data          (response_data),
     .finish_take       (finish_slot_take),
-    .finish_take_index (finish_take_index[SLOT_W-1:0]),
     .finish_sent       (finish_slot_sent),
     .finish_sent_index (finish_sent_index[SLOT_W-1:0]),
     .memwr_done        (memwr_left & memwr_left_ttag[INDEX_W]),
@@ -432,8 +441,8 @@ module dir_tracker
     .want_snoop        (slot_want_snoop),
     .want_finish       (slot_want_finish),
     .want_release      (slot_want_release),
+    .bank_asking       (victim_asking),
     .collecting        (slot_collecting),
-    .memwr             (slot_memwr),
     .vector            (slot_vector),
     .owner             (slot_owner),
     .exclusive         (slot_exclusive),
@@ -464,7 +473,10 @@ module dir_tracker
     .entry_forwarded   (entry_forwarded),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
+    .take_valid        (take_valid),
+    .take_index        (take_index),
     .slot_want_release (slot_want_release),
+    .victim_asking     (victim_asking),
     .slot_release_take (slot_release_take),
     .lane_wanted       (lane_wanted),
     .read_data         (read_data),
@@ -555,7 +567,6 @@ module dir_tracker
     .take_index          (snoop_take_index),
     .slot_want_snoop     (slot_want_snoop),
     .slot_vector         (slot_vector),
-    .slot_owner          (slot_owner),
     .slot_exclusive      (slot_exclusive),
     .slot_line           (slot_line),
     .slot_take           (snoop_slot_take),
@@ -592,9 +603,7 @@ module dir_tracker
     .slot_vector         (slot_vector),
     .slot_owner          (slot_owner),
     .slot_exclusive      (slot_exclusive),
-    .slot_memwr          (slot_memwr),
     .ack_entry        (ack_entry),
-    .ack_slot         (ack_slot),
     .ack_index        (ack_index),
     .ack_kept         (ack_kept),
     .ack_forward      (ack_forward),

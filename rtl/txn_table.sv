@@ -24,7 +24,7 @@ module txn_table
   input  logic [1:0][ENTRIES-1:0]                  link,
   output logic [1:0][INDEX_W-1:0]                  free_index,
 
-  // Lookups and releases taken by the issue stage
+  // Lookups and releases that the issue stage loaded in the last cycle
   input  logic [1:0]                               pick_valid,
   input  logic [1:0][INDEX_W-1:0]                  pick_index,
   input  logic [BANKS-1:0][RELEASE_COUNT_W-1:0]    release_count,
@@ -273,9 +273,11 @@ module txn_table
           end
         end
         READY: begin
+          // The take comes a cycle after the lookup was loaded, so the count
+          // at the lookup is the registered one
           if (pick_here[0][i] | pick_here[1][i]) begin
             state_next[i] = LOOKUP;
-            snapshot_next[i] = release_count_next[own_bank];
+            snapshot_next[i] = release_count[own_bank];
           end
         end
         LOOKUP: begin

@@ -212,10 +212,28 @@ module tracker_tb;
   bit         random_dispatch;
   bit         strict_retry;
 
+  // Cycles added between a bank queue's pop and its credit pulse
+  int         credit_lag;
+
+  // Scripted banks and agents of the timing tests. Every script serves a
+  // GetM as one to a line that all sixteen agents share. On a GetS,
+  // SCRIPT_SHARED evicts a line with sixteen sharers, SCRIPT_EVICT evicts an
+  // E line and retries while no victim entry is free, and SCRIPT_OWNED
+  // snoops the line's owner. Scripted agents answer answer_opcode
+  // answer_delay cycles after the snoop is on the slice's pins.
+  localparam int SCRIPT_NONE = 0;
+  localparam int SCRIPT_SHARED = 1;
+  localparam int SCRIPT_EVICT = 2;
+  localparam int SCRIPT_OWNED = 3;
+  int         script;
+  int         answer_delay;
+  int         answer_opcode;
+
   // Coverage of the paths that the tests must reach
   int         covered_retry_moved;
   int         covered_retry_moved_alone;
   int         covered_retry_wait;
+  int         covered_retry_replay_next;
   int         covered_dual_issue;
   int         covered_same_cycle_line;
   int         covered_snoop_done;
@@ -224,6 +242,11 @@ module tracker_tb;
   int         covered_evict_clean;
   int         covered_uncorrectable;
   int         covered_cmpm;
+  int         covered_pick_tie;
+  int         covered_pick_tie_kinds;
+  int         covered_stage_yield;
+  int         covered_victim_wait;
+  int         covered_replay_no_credit;
   int         requests_sent;
   int         requests_done;
   int         latency_two;
@@ -343,10 +366,18 @@ module tracker_tb;
     bit [15:0]   release_sharers;
     bit          release_seen;
     int          release_cycle;
+    int          vic_cycle;
+    int          snoop_count;
+    int          snoop_first;
+    int          snoop_last;
   } record_t;
 
   record_t    records [RECORDS];
   int         ttag_request [RECORDS];
+
+  // Released transactions and the L3 cycles of evictions, for the timing tests
+  record_t    finished [$];
+  int         evictions [$];
 
   // Responses waiting to be sent by the agents
   typedef struct {
@@ -385,8 +416,11 @@ module tracker_tb;
   lookup_t    stage_one [BANKS];
   lookup_t    stage_two [BANKS];
   bit         victim_busy [BANKS][VICTIM_ENTRIES];
+  bit         victim_waited [BANKS];
   int         bank_cmp_queue [BANKS];
   int         bank_mreq_queue [BANKS];
+  int         cmp_credit_due [BANKS][$];
+  int         mreq_credit_due [BANKS][$];
   int         release_seen_cycles [BANKS][$];
   int         init_history [$];
 
@@ -403,14 +437,32 @@ module tracker_tb;
 
   // Retry bookkeeping per tracker tag
   int         lookup_seen [RECORDS];
+  bit         lookup_replayed [RECORDS];
   bit         retry_pending [RECORDS];
+  bit         lookup_open [RECORDS];
 
-  // Tracker egress queues
+  // Tracker egress queues. A flit is pushed at the end of its cycle on the
+  // tracker's output and can be popped from the next cycle on. The pop puts
+  // it on the slice's pins a cycle later, with its credit pulse back to the
+  // tracker, as the egress queue and output register do.
   int         snp_queue;
   int         cmp_queue;
   int         mreq_queue_ttag [$];
   int         mreq_queue_write [$];
   int         mreq_hold;
+  int         snp_pushed;
+  int         cmp_pushed;
+  int         mreq_pushed;
+
+  // Completion and memory queues held back by a test, which lets pops
+  // through one at a time, and the cycles of the tracker's flits
+  bit         cmp_blocked;
+  bit         mreq_blocked;
+  int         cmp_let_through;
+  int         mreq_let_through;
+  int         credit_cycle;
+  int         cmp_cycles [$];
+  int         mreq_cycles [$];
 
   // Configuration accesses on the bus
   int         cfg_history [$];
@@ -595,6 +647,112 @@ module tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Scripted bank decision at L2
+
+  task automatic bank_script(input int b, input lookup_t l);
+    int id;
+    int k;
+    int slot_tag;
+    record_t r;
+
+    id = request_id(l.agent, l.txn);
+
+    // GetM to a line that every agent shares: SnpInv to the other fifteen
+    if (l.req == REQ_GETM) begin
+      r = '{default: 0};
+      r.active = 1'b1;
+      r.bank = b;
+      r.line = line_from(b, l.set, l.tag);
+      r.home = l.home;
+      r.requester = l.agent;
+      r.txn = l.txn;
+      r.request = id;
+      r.invalidate = 1'b1;
+      r.completion_only = 1'b1;
+      r.targets = 16'hFFFF & ~(16'd1 << l.agent);
+      records[l.ttag] = r;
+      rs_kind[b*3 +: 3] <= RS_SNOOP;
+      shown[b].kind = RS_SNOOP;
+      rs_targets[b*AGENTS +: AGENTS] <= r.targets;
+      rs_snoop_op[b*4 +: 4] <= SNP_INV;
+      rs_grant[b*2 +: 2] <= ST_M;
+      rs_sharers[b*AGENTS +: AGENTS] <= 16'hFFFF;
+      return;
+    end
+
+    // GetS to a line that another agent holds in E
+    if (script == SCRIPT_OWNED) begin
+      r = '{default: 0};
+      r.active = 1'b1;
+      r.bank = b;
+      r.line = line_from(b, l.set, l.tag);
+      r.home = l.home;
+      r.requester = l.agent;
+      r.txn = l.txn;
+      r.request = id;
+      r.owner_valid = 1'b1;
+      r.forward = 1'b1;
+      r.owner = (l.agent + 1) % AGENTS;
+      r.targets = 16'd1 << r.owner;
+      records[l.ttag] = r;
+      rs_kind[b*3 +: 3] <= RS_SNOOP;
+      shown[b].kind = RS_SNOOP;
+      rs_targets[b*AGENTS +: AGENTS] <= r.targets;
+      rs_snoop_op[b*4 +: 4] <= SNP_DATA;
+      rs_owner_valid[b] <= 1'b1;
+      rs_owner[b*AGENT_W +: AGENT_W] <= AGENT_W'(r.owner);
+      rs_forward[b] <= 1'b1;
+      rs_grant[b*2 +: 2] <= ST_S;
+      rs_sharers[b*AGENTS +: AGENTS] <= r.targets;
+      return;
+    end
+
+    // GetS miss in a full set: evict into the lowest free victim entry
+    k = -1;
+    for (int v = VICTIM_ENTRIES - 1; v >= 0; v--) begin
+      if (!victim_busy[b][v]) begin
+        k = v;
+      end
+    end
+    if (k < 0) begin
+      requests[id].retries++;
+      rs_kind[b*3 +: 3] <= RS_RETRY;
+      shown[b].kind = RS_RETRY;
+      return;
+    end
+    rs_kind[b*3 +: 3] <= RS_DONE;
+    shown[b].kind = RS_DONE;
+    shown[b].mreq_used = 1'b1;
+    bank_mreq_used[b] <= 1'b1;
+
+    victim_busy[b][k] = 1'b1;
+    slot_tag = 64 + b * VICTIM_ENTRIES + k;
+    r = '{default: 0};
+    r.active = 1'b1;
+    r.slot = 1'b1;
+    r.bank = b;
+    r.line = line_from(b, l.set, l.tag ^ 64'h4000);
+    if (script == SCRIPT_SHARED) begin
+      r.targets = 16'hFFFF;
+    end else begin
+      r.exclusive = 1'b1;
+      r.owner = (l.agent + 1 + l.set) % AGENTS;
+      r.targets = 16'd1 << r.owner;
+    end
+    r.vic_cycle = cycle + 1;
+    records[slot_tag] = r;
+    evictions.push_back(cycle + 1);
+    vic_valid[b] <= 1'b1;
+    vic_slot[b*2 +: 2] <= 2'(k);
+    vic_home[b] <= r.home;
+    vic_set[b*SET_W +: SET_W] <= r.line[8:2];
+    vic_tag[b*TAG_W +: TAG_W] <= r.line[39:9];
+    vic_state[b*2 +: 2] <= r.exclusive ? ST_E : ST_S;
+    vic_owner[b*AGENT_W +: AGENT_W] <= AGENT_W'(r.owner);
+    vic_sharers[b*AGENTS +: AGENTS] <= r.targets;
+  endtask
+
+  // ---------------------------------------------------------------------
   // Bank decision at L2 for one lookup
 
   task automatic bank_decide(input int b, input lookup_t l);
@@ -631,6 +789,11 @@ module tracker_tb;
       if (l.kind == LK_VICTIM_RELEASE) begin
         victim_busy[b][l.ttag % VICTIM_ENTRIES] = 1'b0;
       end
+      return;
+    end
+
+    if (script != SCRIPT_NONE) begin
+      bank_script(b, l);
       return;
     end
 
@@ -764,7 +927,7 @@ module tracker_tb;
         vic_tag[b*TAG_W +: TAG_W] <= r.line[39:9];
         vic_state[b*2 +: 2] <= r.exclusive ? (($urandom_range(1, 0) != 0) ? ST_M : ST_E) : ST_S;
         vic_owner[b*AGENT_W +: AGENT_W] <= r.exclusive ? AGENT_W'(r.owner) : AGENT_W'($urandom_range(15, 0));
-        vic_sharers[b*AGENTS +: AGENTS] <= r.exclusive ? 16'($urandom()) : r.targets;
+        vic_sharers[b*AGENTS +: AGENTS] <= r.targets;
         if (r.targets == 0) begin
           plan_finish(slot_tag);
         end
@@ -834,7 +997,13 @@ module tracker_tb;
         if (retry_pending[l.ttag]) begin
           check_replay(b, l.ttag);
         end
+        if (lookup_open[l.ttag]) begin
+          fail($sformatf("second lookup for tag %0d before the result of its first", l.ttag));
+        end
+        lookup_open[l.ttag] = 1'b1;
         lookup_seen[l.ttag] = cycle;
+        lookup_replayed[l.ttag] = (dut.u_issue.take_valid[0] && int'(dut.u_issue.take_index[0]) == l.ttag)
+                                || (dut.u_issue.take_valid[1] && int'(dut.u_issue.take_index[1]) == l.ttag);
       end else begin
         int ttag;
         ttag = l.ttag;
@@ -877,6 +1046,9 @@ module tracker_tb;
         end
         records[ttag].release_seen = 1'b1;
         records[ttag].release_cycle = cycle;
+        if (script != SCRIPT_NONE) begin
+          finished.push_back(records[ttag]);
+        end
       end
     end
   endtask
@@ -894,6 +1066,9 @@ module tracker_tb;
       when = release_seen_cycles[b][n];
       if (when > issued && when <= issued + 5) begin
         moved = 1'b1;
+      end
+      if (when == issued + 1 && lookup_replayed[ttag]) begin
+        covered_retry_replay_next++;
       end
       if (when > issued + 5 && when <= cycle - 3) begin
         later = 1'b1;
@@ -924,6 +1099,7 @@ module tracker_tb;
       return;
     end
     snp_queue++;
+    snp_pushed = 1;
     if (snp_queue > TRACKER_QUEUE_DEPTH) begin
       fail("snoop sent without a credit");
     end
@@ -951,12 +1127,25 @@ module tracker_tb;
       fail($sformatf("snoop flit %h, expected %h", snp_flit, expected));
     end
     records[ttag].snooped[target] = 1'b1;
+    if (records[ttag].snoop_count == 0) begin
+      records[ttag].snoop_first = cycle;
+    end
+    records[ttag].snoop_last = cycle;
+    records[ttag].snoop_count++;
     begin
       response_t answer;
-      answer.due = cycle + $urandom_range(agent_delay_max, 1);
       answer.ttag = ttag;
       answer.agent = target;
-      answer.opcode = choose_response(ttag, target);
+      if (script != SCRIPT_NONE) begin
+        // On the snp pins two cycles after this one, answered answer_delay
+        // cycles later on the srsp pins, which are two cycles ahead of the
+        // tracker's response input
+        answer.due = cycle + 3 + answer_delay;
+        answer.opcode = answer_opcode;
+      end else begin
+        answer.due = cycle + $urandom_range(agent_delay_max, 1);
+        answer.opcode = choose_response(ttag, target);
+      end
       responses.push_back(answer);
     end
   endtask
@@ -964,7 +1153,9 @@ module tracker_tb;
   task automatic watch_finishes();
     if (cmp_valid) begin
       int found;
+      cmp_cycles.push_back(cycle);
       cmp_queue++;
+      cmp_pushed = 1;
       if (cmp_queue > TRACKER_QUEUE_DEPTH) begin
         fail("completion sent without a credit");
       end
@@ -983,12 +1174,14 @@ module tracker_tb;
     end
     if (mreq_valid) begin
       int ttag;
+      mreq_cycles.push_back(cycle);
       ttag = int'(mreq_ttag);
       if (mreq_queue_ttag.size() >= TRACKER_QUEUE_DEPTH) begin
         fail("memory request sent without a credit");
       end
       mreq_queue_ttag.push_back(ttag);
       mreq_queue_write.push_back(int'(mreq_flit[MREQ_OPCODE_LSB +: 3] == MEM_WR));
+      mreq_pushed = 1;
       if (!records[ttag].active) begin
         fail($sformatf("memory request for tag %0d with no transaction", ttag));
       end else begin
@@ -1027,6 +1220,9 @@ module tracker_tb;
       end
       if (bank_cmp_queue[b] > BANK_QUEUE_DEPTH || bank_mreq_queue[b] > BANK_QUEUE_DEPTH) begin
         fail($sformatf("bank %0d lookup issued without a free egress slot", b));
+      end
+      if (shown[b].kind != RS_RELEASED) begin
+        lookup_open[shown[b].ttag] = 1'b0;
       end
       case (shown[b].kind)
         RS_DONE, RS_ERROR: retire_request(shown[b].ttag);
@@ -1080,10 +1276,18 @@ module tracker_tb;
       stage_one[b] = arriving[b];
       if (bank_cmp_queue[b] > 0 && $urandom_range(99, 0) < drain_rate) begin
         bank_cmp_queue[b]--;
-        bank_cmp_credit[b] <= 1'b1;
+        cmp_credit_due[b].push_back(cycle + 1 + credit_lag);
       end
       if (bank_mreq_queue[b] > 0 && $urandom_range(99, 0) < drain_rate) begin
         bank_mreq_queue[b]--;
+        mreq_credit_due[b].push_back(cycle + 1 + credit_lag);
+      end
+      if (cmp_credit_due[b].size() > 0 && cmp_credit_due[b][0] <= cycle + 1) begin
+        void'(cmp_credit_due[b].pop_front());
+        bank_cmp_credit[b] <= 1'b1;
+      end
+      if (mreq_credit_due[b].size() > 0 && mreq_credit_due[b][0] <= cycle + 1) begin
+        void'(mreq_credit_due[b].pop_front());
         bank_mreq_credit[b] <= 1'b1;
       end
     end
@@ -1158,25 +1362,33 @@ module tracker_tb;
     cmp_credit <= 1'b0;
     mreq_credit <= 1'b0;
     memwr_sent <= 1'b0;
-    if (snp_queue > 0 && $urandom_range(99, 0) < egress_rate) begin
+    if (snp_queue - snp_pushed > 0 && $urandom_range(99, 0) < egress_rate) begin
       snp_queue--;
       snp_credit <= 1'b1;
     end
-    if (cmp_queue > 0 && $urandom_range(99, 0) < egress_rate) begin
+    if (cmp_queue - cmp_pushed > 0 && (cmp_blocked ? (cmp_let_through > 0) : ($urandom_range(99, 0) < egress_rate))) begin
       cmp_queue--;
       cmp_credit <= 1'b1;
+      if (cmp_blocked) begin
+        cmp_let_through--;
+        credit_cycle = cycle + 1;
+      end
     end
-    if (mreq_queue_ttag.size() > 0) begin
+    if (mreq_queue_ttag.size() - mreq_pushed > 0 && !(mreq_blocked && mreq_let_through == 0)) begin
       if (mreq_queue_write[0] != 0 && mreq_hold < 0) begin
         mreq_hold = (memwr_hold_max > 0) ? $urandom_range(memwr_hold_max, 0) : 0;
       end
       if (mreq_hold > 0) begin
         mreq_hold--;
         covered_memwr_held++;
-      end else if ($urandom_range(99, 0) < egress_rate) begin
+      end else if (mreq_blocked || $urandom_range(99, 0) < egress_rate) begin
         int ttag;
         ttag = mreq_queue_ttag.pop_front();
         mreq_credit <= 1'b1;
+        if (mreq_blocked) begin
+          mreq_let_through--;
+          credit_cycle = cycle + 1;
+        end
         if (mreq_queue_write.pop_front() != 0) begin
           memwr_sent <= 1'b1;
           memwr_sent_ttag <= TTAG_W'(ttag);
@@ -1186,6 +1398,9 @@ module tracker_tb;
         mreq_hold = -1;
       end
     end
+    snp_pushed = 0;
+    cmp_pushed = 0;
+    mreq_pushed = 0;
   endtask
 
   task automatic new_request(input int lane, input int kind, input int agent, input longint line, input bit home,
@@ -1240,8 +1455,65 @@ module tracker_tb;
     return (pick & 1) ? REQ_GETM : REQ_GETS;
   endfunction
 
+  // Rate streams, as many requests a cycle as entry credits allow. Lane 0
+  // sends stale PutS from the host agents of stream_agents to lines drawn at
+  // random from its pool, and lane 1 sends GetS to the lines of its pool in
+  // turn, each from its own device agent. An agent never has two requests
+  // open to one line.
+  int         stream_lanes;
+  longint     stream_pool [2][$];
+  int         stream_agents [$];
+  int         stream_turn;
+  int         stream_sent [2];
+
+  function automatic bit agent_open(input int agent, input longint line);
+    if (!line_queue.exists(line)) begin
+      return 1'b0;
+    end
+    foreach (line_queue[line][n]) begin
+      if (requests[line_queue[line][n]].agent == agent) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_stream();
+    if (stream_lanes[0] && entry_credits > 0) begin
+      longint line;
+      int     free [$];
+      for (int attempt = 0; attempt < 8 && free.size() == 0; attempt++) begin
+        line = stream_pool[0][$urandom_range(stream_pool[0].size() - 1, 0)];
+        foreach (stream_agents[n]) begin
+          if (!agent_open(stream_agents[n], line)) begin
+            free.push_back(stream_agents[n]);
+          end
+        end
+      end
+      if (free.size() > 0) begin
+        new_request(0, REQ_PUTS, free[$urandom_range(free.size() - 1, 0)], line, 1'b0, 1'b0, 1'b0);
+        stream_sent[0]++;
+      end
+    end
+    if (stream_lanes[1] && entry_credits > 0) begin
+      longint line;
+      int     agent;
+      line = stream_pool[1][stream_turn % stream_pool[1].size()];
+      agent = 8 + stream_turn % 8;
+      if (!agent_open(agent, line)) begin
+        new_request(1, REQ_GETS, agent, line, 1'b0, 1'b0, 1'b0);
+        stream_sent[1]++;
+        stream_turn++;
+      end
+    end
+  endtask
+
   task automatic drive_dispatch();
     req_valid <= '0;
+    if (stream_lanes != 0) begin
+      drive_stream();
+      return;
+    end
     if (directed_queue.size() > 0) begin
       bit [1:0] used;
       if (directed_wait > 0) begin
@@ -1317,6 +1589,26 @@ module tracker_tb;
       end
       if ($countones(lk_valid) >= 2) begin
         covered_dual_issue++;
+      end
+      if (dut.u_issue.same_bank) begin
+        covered_pick_tie++;
+        covered_pick_tie_kinds += int'(dut.u_issue.pick_release[0] != dut.u_issue.pick_release[1]);
+      end
+      // A bank with a victim release waiting loads one by the next cycle
+      for (int b = 0; b < BANKS; b++) begin
+        if (dut.u_issue.victim_asking[b] && !dut.u_issue.victim_go[b]) begin
+          covered_victim_wait++;
+          if (victim_waited[b]) begin
+            fail($sformatf("victim release of bank %0d kept waiting a second cycle", b));
+          end
+          victim_waited[b] = 1'b1;
+        end else begin
+          victim_waited[b] = 1'b0;
+        end
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        covered_stage_yield += int'(dut.u_issue.stage_valid[lane] & dut.u_issue.stage_yield[lane]);
+        covered_replay_no_credit += int'(dut.u_issue.stage_valid[lane] & ~dut.u_issue.stage_loaded[lane] & ~dut.u_issue.stage_yield[lane]);
       end
       begin
         bit misfit;
@@ -1442,8 +1734,11 @@ module tracker_tb;
     end
   endtask
 
+  // BIST commands change at the falling edge. Verilator runs '<=' in this process as '=', so a
+  // command driven at the rising edge would reach the register files in that same edge, paired
+  // with the previous command's enable held in the clock gate's latch.
   task automatic bist_command(input bit write, input int addr, input bit data);
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b1;
     bist_write <= write;
     bist_addr <= 7'(addr);
@@ -1473,7 +1768,7 @@ module tracker_tb;
     for (int a = 0; a < 128; a++) begin
       bist_command(1'b0, a, 1'b0);
     end
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b0;
     wait_cycles(3);
   endtask
@@ -1491,7 +1786,7 @@ module tracker_tb;
     // A write to word 64 + 5 must leave word 5 at 0
     bist_command(1'b1, 64 + 5, 1'b1);
     bist_command(1'b0, 5, 1'b0);
-    @(posedge clk);
+    @(negedge clk);
     bist_valid <= 1'b0;
     wait_cycles(3);
     if (bist_fail != expected_fail) begin
@@ -1499,6 +1794,179 @@ module tracker_tb;
     end
     bist_mode <= 1'b0;
     wait_cycles(3);
+  endtask
+
+  // A transaction's snoops must leave in consecutive cycles
+  task automatic check_snoop_run(input record_t r, input int expected, input string what);
+    $display("%s: %0d snoops from cycle %0d to %0d", what, r.snoop_count, r.snoop_first, r.snoop_last);
+    if (r.snoop_count != expected || r.snoop_last - r.snoop_first != expected - 1) begin
+      fail($sformatf("%s: %0d snoops over %0d cycles, expected %0d in consecutive cycles", what, r.snoop_count,
+                     r.snoop_last - r.snoop_first + 1, expected));
+    end
+  endtask
+
+  // Five transactions that end in a completion (GetM) or a memory request
+  // (GetS) while that egress queue takes no flit. Four fill the queue and
+  // the fifth waits for a credit, which must be spent in the cycle after its
+  // pulse, the cycle that the tracker's input register holds it.
+  task automatic finish_credit(input int kind);
+    string what;
+    int sent;
+    what = (kind == REQ_GETM) ? "completion" : "memory request";
+    cmp_cycles.delete();
+    mreq_cycles.delete();
+    cmp_blocked = kind == REQ_GETM;
+    mreq_blocked = kind == REQ_GETS;
+    for (int n = 0; n < 5; n++) begin
+      send_directed(0, kind, line_from(n % BANKS, 20 + n, 40'hA00 + 40'(kind * 16 + n)), 1, 1'b0, 1'b0);
+    end
+    wait_cycles(400);
+    sent = (kind == REQ_GETM) ? cmp_cycles.size() : mreq_cycles.size();
+    if (sent != TRACKER_QUEUE_DEPTH) begin
+      fail($sformatf("%0d %0ss sent into a queue that took none, expected %0d", sent, what, TRACKER_QUEUE_DEPTH));
+    end
+    cmp_let_through = cmp_blocked;
+    mreq_let_through = mreq_blocked;
+    wait_cycles(10);
+    sent = (kind == REQ_GETM) ? cmp_cycles[cmp_cycles.size() - 1] : mreq_cycles[mreq_cycles.size() - 1];
+    $display("fifth %s sent %0d cycles after its credit pulse", what, sent - credit_cycle);
+    if (sent - credit_cycle != 2) begin
+      fail($sformatf("fifth %s sent %0d cycles after its credit pulse, expected 2", what, sent - credit_cycle));
+    end
+    cmp_blocked = 1'b0;
+    mreq_blocked = 1'b0;
+    drain(2000);
+  endtask
+
+  // One eviction on a quiet tracker. The snoop is on the slice's pins two
+  // cycles after the tracker's output, and the release's L3 three cycles
+  // after its lookup register.
+  task automatic evict_alone(input int delay);
+    record_t r;
+    int pins;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    send_directed(0, REQ_GETS, line_from(1, 3 + delay, 40'h900 + delay), 1, 1'b0, 1'b0);
+    drain(2000);
+    if (finished.size() != 1 || !finished[0].slot) begin
+      fail($sformatf("t = %0d: %0d evictions finished, expected one", delay, finished.size()));
+      return;
+    end
+    r = finished[0];
+    pins = r.snoop_first + 2;
+    $display("evict t=%0d: SnpInv on the pins %0d cycles after the evicting L3, victim release in L0 %0d cycles after it, entry held %0d cycles",
+             delay, pins - r.vic_cycle, r.release_cycle - r.vic_cycle, r.release_cycle + 3 - r.vic_cycle);
+    if (pins - r.vic_cycle != 4) begin
+      fail($sformatf("t = %0d: SnpInv on the pins %0d cycles after the evicting L3, expected 4", delay, pins - r.vic_cycle));
+    end
+    if (r.release_cycle - r.vic_cycle != 8 + delay) begin
+      fail($sformatf("t = %0d: victim release in L0 %0d cycles after the evicting L3, expected %0d", delay,
+                     r.release_cycle - r.vic_cycle, 8 + delay));
+    end
+  endtask
+
+  // One eviction of an M line on a quiet tracker. The owner answers
+  // RspIFwdM, the MemWr is on the pins two cycles after the tracker's output,
+  // and the victim release goes once the MemWr report is in the tracker's
+  // input register.
+  task automatic evict_dirty(input int delay);
+    record_t r;
+    int answer_pins;
+    int memwr_pins;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    answer_opcode = RSP_IFWDM;
+    send_directed(0, REQ_GETS, line_from(1, 30 + delay, 40'hB00 + delay), 1, 1'b0, 1'b0);
+    drain(2000);
+    answer_opcode = RSP_IHITSE;
+    if (finished.size() != 1 || !finished[0].slot || !finished[0].memwr_expected) begin
+      fail($sformatf("t = %0d: %0d evictions with MemWr finished, expected one", delay, finished.size()));
+      return;
+    end
+    r = finished[0];
+    answer_pins = r.snoop_first + 2 + delay;
+    memwr_pins = r.flit_cycle + 2;
+    $display("evict t=%0d, dirty: MemWr on the pins %0d cycles after the answer, victim release in L0 %0d cycles after the MemWr, entry held %0d cycles",
+             delay, memwr_pins - answer_pins, r.release_cycle - memwr_pins, r.release_cycle + 3 - r.vic_cycle);
+    if (memwr_pins - answer_pins != 8 || r.release_cycle - memwr_pins != 2) begin
+      fail($sformatf("t = %0d: MemWr on the pins %0d cycles after the answer and release %0d cycles after it, expected 8 and 2",
+                     delay, memwr_pins - answer_pins, r.release_cycle - memwr_pins));
+    end
+  endtask
+
+  // Single-target snoops of sixteen GetS, two a cycle to four banks. Each
+  // snoop job is picked, reads its payload word and sends, one job a cycle.
+  task automatic snoop_jobs();
+    int first;
+    int last;
+    int count;
+    finished.delete();
+    for (int n = 0; n < 16; n++) begin
+      send_directed(n % 2, REQ_GETS, line_from(n % BANKS, 40 + n, 40'hC00 + n), (n % 2 == 0) ? 1 : 0, 1'b0, 1'b0);
+    end
+    drain(2000);
+    if (finished.size() != 16) begin
+      fail($sformatf("%0d snooped GetS released, expected 16", finished.size()));
+      return;
+    end
+    first = finished[0].snoop_first;
+    last = first;
+    count = 0;
+    foreach (finished[i]) begin
+      count += finished[i].snoop_count;
+      first = (finished[i].snoop_first < first) ? finished[i].snoop_first : first;
+      last = (finished[i].snoop_last > last) ? finished[i].snoop_last : last;
+    end
+    $display("single-target jobs: %0d snoops from cycle %0d to %0d", count, first, last);
+    if (count != 16 || last - first != 15) begin
+      fail($sformatf("%0d single-target snoops over %0d cycles, expected 16 in consecutive cycles", count,
+                     last - first + 1));
+    end
+  endtask
+
+  // Forty GetS misses to forty full sets of bank 1, two a cycle. The rate is
+  // taken between each eviction and the fourth after it, which reuses its
+  // victim entry once all four are in use.
+  task automatic evict_stream(input int delay);
+    real rate;
+    real plan;
+    real held;
+    int span;
+    finished.delete();
+    evictions.delete();
+    answer_delay = delay;
+    for (int n = 0; n < 40; n++) begin
+      send_directed(n % 2, REQ_GETS, line_from(1, n, 40'h1000 + 40'(delay * 64 + n)), (n % 2 == 0) ? 1 : 0,
+                    1'b0, 1'b0);
+    end
+    drain(8000);
+    if (evictions.size() != 40 || finished.size() != 40) begin
+      fail($sformatf("t = %0d: %0d evictions and %0d victim releases, expected 40", delay, evictions.size(),
+                     finished.size()));
+      return;
+    end
+    span = 0;
+    for (int i = 0; i + 4 < evictions.size(); i++) begin
+      span += evictions[i + 4] - evictions[i];
+    end
+    rate = real'(span) / real'(4 * (evictions.size() - 4));
+    held = 0.0;
+    foreach (finished[i]) begin
+      held += real'(finished[i].release_cycle + 3 - finished[i].vic_cycle);
+    end
+    held = held / real'(finished.size());
+    plan = real'(11 + delay) / 4.0;
+    $display("evict t=%0d: one eviction every %0.2f cycles (plan %0.2f), victim entry held %0.2f cycles on average, evictions from cycle %0d to %0d",
+             delay, rate, plan, held, evictions[0], evictions[evictions.size() - 1]);
+    // The first four evictions go at once, and near the end every waiting
+    // request is woken by a release, so the middle shows the sustained rate
+    $display("evict t=%0d: fifth to twenty-fifth eviction, one every %0.2f cycles", delay,
+             real'(evictions[24] - evictions[4]) / 20.0);
+    if (rate > plan) begin
+      fail($sformatf("t = %0d: one eviction every %0.2f cycles, the plan gives %0.2f", delay, rate, plan));
+    end
   endtask
 
   // Retry sequences: a retried request and a victim release at a range of
@@ -1510,12 +1978,58 @@ module tracker_tb;
       send_directed(1, REQ_GETS, line_from(0, gap + 40, 40'h300 + gap), 90, 1'b0, 1'b1);
       drain(2000);
     end
+    // The retried request parked behind another to its line, so that its
+    // lookup is a replay that the table takes a cycle after it is loaded
+    for (int gap = 1; gap < 15; gap++) begin
+      send_directed(0, REQ_GETS, line_from(0, gap + 60, 40'h400 + gap), 1, 1'b0, 1'b0);
+      send_directed(1, REQ_GETS, line_from(0, gap + 60, 40'h400 + gap), 0, 1'b1, 1'b0);
+      send_directed(0, REQ_GETS, line_from(0, gap + 80, 40'h500 + gap), gap, 1'b0, 1'b1);
+      send_directed(1, REQ_GETS, line_from(0, gap + 100, 40'h600 + gap), 90, 1'b0, 1'b1);
+      drain(2000);
+    end
+  endtask
+
+  // Rate of a stream after its warm-up: requests taken on each lane and
+  // lookups sent to each bank over the window
+  task automatic measure_stream(input int warm_up, input int window, output int taken [2],
+                                output int lookups [BANKS]);
+    int start [2];
+    for (int b = 0; b < BANKS; b++) begin
+      lookups[b] = 0;
+    end
+    wait_cycles(warm_up);
+    start = stream_sent;
+    repeat (window) begin
+      @(posedge clk);
+      for (int b = 0; b < BANKS; b++) begin
+        lookups[b] += int'(lk_valid[b]);
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      taken[lane] = stream_sent[lane] - start[lane];
+    end
+    stream_lanes = 0;
+  endtask
+
+  // Streams with no snoop, retry or eviction, every bank queue giving its
+  // credit back as the slice's egress does when its output never waits
+  task automatic rate_settings();
+    snoop_rate = 0;
+    retry_rate = 0;
+    victim_rate = 0;
+    error_rate = 0;
+    drain_rate = 100;
+    egress_rate = 100;
+    credit_lag = 1;
+    wait_cycles(INIT_CYCLES + 20);
   endtask
 
   initial begin
     int seed;
     logic [31:0] data;
     logic [1:0] fault_mask;
+    int taken [2];
+    int lookups [BANKS];
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
@@ -1543,7 +2057,21 @@ module tracker_tb;
     memwr_hold_max = 0;
     random_dispatch = 1'b0;
     strict_retry = 1'b0;
+    credit_lag = 0;
+    stream_lanes = 0;
+    stream_turn = 0;
+    stream_sent = '{0, 0};
     mreq_hold = -1;
+    snp_pushed = 0;
+    cmp_pushed = 0;
+    mreq_pushed = 0;
+    script = SCRIPT_NONE;
+    answer_delay = 1;
+    answer_opcode = RSP_IHITSE;
+    cmp_blocked = 1'b0;
+    mreq_blocked = 1'b0;
+    cmp_let_through = 0;
+    mreq_let_through = 0;
     init_release_cycle = 12 + INIT_CYCLES;
 
     errors = 0;
@@ -1555,6 +2083,8 @@ module tracker_tb;
       ttag_request[t] = -1;
       records[t] = '{default: 0};
       retry_pending[t] = 1'b0;
+      lookup_replayed[t] = 1'b0;
+      lookup_open[t] = 1'b0;
       lookup_seen[t] = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -1696,9 +2226,9 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
-        if (covered_retry_moved_alone == 0 || covered_retry_wait == 0) begin
-          fail($sformatf("retry cases not reached: %0d replays after a release in the window, %0d waits",
-                         covered_retry_moved_alone, covered_retry_wait));
+        if (covered_retry_moved_alone == 0 || covered_retry_wait == 0 || covered_retry_replay_next == 0) begin
+          fail($sformatf("retry cases not reached: %0d replays after a release in the window, %0d waits, %0d releases right after a replay",
+                         covered_retry_moved_alone, covered_retry_wait, covered_retry_replay_next));
         end
       end
 
@@ -1760,6 +2290,123 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
+        if (covered_replay_no_credit == 0) begin
+          fail("no replay reached its lookup register without a credit");
+        end
+      end
+
+      // One bank takes a lookup every cycle from a stream of stale PutS to
+      // 78 lines, many of which park behind an open request to their line
+      "bank_rate": begin
+        rate_settings();
+        for (int b = 0; b < BANKS; b++) begin
+          real rate;
+          stream_pool[0].delete();
+          for (int n = 0; n < 78; n++) begin
+            stream_pool[0].push_back(line_from(b, (n * 37 + b) % 128, 40'h1000 + 40'(b * 128 + n)));
+          end
+          stream_agents = '{3, 4, 5, 6, 7};
+          stream_lanes = 1;
+          measure_stream(300, 4000, taken, lookups);
+          rate = real'(taken[0]) / 4000.0;
+          $display("bank_rate bank %0d: %0d requests and %0d lookups in 4000 cycles, %.3f a cycle", b, taken[0],
+                   lookups[b], rate);
+          if (taken[0] < 3960) begin
+            fail($sformatf("bank %0d took %.3f requests a cycle, below 0.99", b, rate));
+          end
+          drain(2000);
+        end
+      end
+
+      // Two banks take a lookup every cycle each: stale PutS from host agents
+      // to 40 lines of bank A on lane 0, GetS to 64 lines of bank B in turn
+      // on lane 1, for every ordered pair of banks
+      "pair_rate": begin
+        rate_settings();
+        for (int a = 0; a < BANKS; a++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            real rate;
+            if (a == b) begin
+              continue;
+            end
+            stream_pool[0].delete();
+            stream_pool[1].delete();
+            for (int n = 0; n < 40; n++) begin
+              stream_pool[0].push_back(line_from(a, (n * 37 + b) % 128, 40'h2000 + 40'(a * 512 + b * 64 + n)));
+            end
+            for (int n = 0; n < 64; n++) begin
+              stream_pool[1].push_back(line_from(b, n * 2, 40'h4000 + 40'(a * 512 + b * 64 + n)));
+            end
+            stream_agents = '{0, 1, 2, 3, 4, 5, 6, 7};
+            stream_lanes = 3;
+            measure_stream(300, 3000, taken, lookups);
+            rate = real'(taken[0] + taken[1]) / 3000.0;
+            $display("pair_rate banks %0d and %0d: %0d and %0d requests, %0d and %0d lookups in 3000 cycles, %.3f a cycle",
+                     a, b, taken[0], taken[1], lookups[a], lookups[b], rate);
+            if (taken[0] + taken[1] < 5940) begin
+              fail($sformatf("banks %0d and %0d took %.3f requests a cycle, below 1.98", a, b, rate));
+            end
+            drain(2000);
+          end
+        end
+      end
+
+      // A GetM to a line that all sixteen agents share, then an eviction of a
+      // line with sixteen sharers. Credits come back as early as the egress
+      // allows and agents answer at once, so the snoops go one a cycle.
+      "snoop_rate": begin
+        script = SCRIPT_SHARED;
+        egress_rate = 100;
+        drain_rate = 100;
+        answer_delay = 1;
+        wait_cycles(INIT_CYCLES + 20);
+        send_directed(0, REQ_GETM, line_from(1, 5, 40'h777), 1, 1'b0, 1'b0);
+        drain(2000);
+        send_directed(0, REQ_GETS, line_from(2, 9, 40'h555), 1, 1'b0, 1'b0);
+        drain(2000);
+        if (finished.size() != 2) begin
+          fail($sformatf("%0d transactions released, expected 2", finished.size()));
+        end else begin
+          check_snoop_run(finished[0], 15, "GetM of a sharer");
+          check_snoop_run(finished[1], 16, "eviction of sixteen sharers");
+        end
+        script = SCRIPT_OWNED;
+        snoop_jobs();
+      end
+
+      // A returned completion or memory request credit is spent at once
+      "finish_credit": begin
+        script = SCRIPT_OWNED;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        finish_credit(REQ_GETM);
+        finish_credit(REQ_GETS);
+      end
+
+      // One eviction on a quiet tracker, for agents that answer 1, 5 and 9
+      // cycles after the snoop
+      "evict_timing": begin
+        script = SCRIPT_EVICT;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        evict_alone(1);
+        evict_alone(5);
+        evict_alone(9);
+        evict_dirty(1);
+        evict_dirty(5);
+      end
+
+      // Eviction rate of one bank under a stream of misses
+      "evict_rate": begin
+        script = SCRIPT_EVICT;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        evict_stream(1);
+        evict_stream(5);
+        evict_stream(9);
       end
 
       // Register access timing and contents
@@ -1836,17 +2483,23 @@ module tracker_tb;
         wait_cycles(20000);
         drain(8000);
         check_unexpected();
+        if (covered_pick_tie_kinds == 0 || covered_stage_yield == 0) begin
+          fail($sformatf("picks not met: %0d picks of a release and a replay to one bank, %0d stages behind a victim release",
+                         covered_pick_tie_kinds, covered_stage_yield));
+        end
       end
     endcase
 
     check_credits_home();
 
-    $display("cover: requests %0d, dual issue %0d, same-cycle line %0d, latency 2: %0d, retry moved %0d (alone %0d), retry wait %0d",
+    $display("cover: requests %0d, dual issue %0d, same-cycle line %0d, latency 2: %0d, retry moved %0d (alone %0d, right after a replay %0d), retry wait %0d",
              requests_sent, covered_dual_issue, covered_same_cycle_line, latency_two, covered_retry_moved,
-             covered_retry_moved_alone, covered_retry_wait);
+             covered_retry_moved_alone, covered_retry_replay_next, covered_retry_wait);
     $display("cover: snooped done %0d, CmpM %0d, uncorrectable %0d, evict MemWr %0d, evict clean %0d, MemWr held %0d, unexpected %0d",
              covered_snoop_done, covered_cmpm, covered_uncorrectable, covered_evict_memwr, covered_evict_clean,
              covered_memwr_held, expected_unexpected);
+    $display("cover: picks to one bank %0d (a release against a replay %0d), stages behind a victim release %0d, victim releases behind a stage %0d, replays with no credit %0d",
+             covered_pick_tie, covered_pick_tie_kinds, covered_stage_yield, covered_victim_wait, covered_replay_no_credit);
     if (errors == 0) begin
       $display("TEST %s ENTRIES=%0d PASS", test_name, ENTRIES);
     end else begin
