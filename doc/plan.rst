@@ -497,7 +497,7 @@ Outlines were first sized from the cell estimates at 0.15 um2 for an average cel
 
    * - block
      - cells planned first
-     - cells routed (run 28)
+     - cells routed (run 34)
      - flops
      - die (um)
    * - ``dir_bank``
@@ -507,21 +507,21 @@ Outlines were first sized from the cell estimates at 0.15 um2 for an average cel
      - 79.5 x 79.7
    * - ``dir_tracker``
      - 22,000
-     - 57,882
+     - 57,886
      - 5,460
      - 82.2 x 162.3
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 33,545
+     - 33,558
      - 4,694
      - 268.7 x 194.7
    * - slice
      - 116,000
-     - 128,131
+     - 128,148
      -
      -
 
-The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,338 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 128,131 routed cells in run 28, fill, decap and taps left out, with the clock trees, the register files' 68 clock gates and 34 clock buffers, repair and hold buffers and the top's 1,415 channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer (127,861 in run 26, release 1.0). The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,478 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 128,148 routed cells in run 34, the register files counted and fill, decap and taps left out, with the clock trees, the register files' 68 clock gates and 34 clock buffers, repair and hold buffers and the top's 1,478 channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer (127,861 in run 26, release 1.0). The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
 
 The first sizing, from 0.15 um2 for an average cell, gave a 100 x 100 um bank, a 56 x 125 um tracker and a die of about 288 x 240 um. The synthesized areas replaced it.
 

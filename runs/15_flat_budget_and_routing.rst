@@ -72,13 +72,31 @@ Run 33
 * ``dir_tracker``: the slew stage found the same ten pins at the same slews as in run 32 (worst ``u_addr_match/_7516_/A`` at 339.61 ps), added four buffers and left no violator and no router violation; it took 6,262 s, where run 32's took 2,432 s, while a release run of the bank shared the machine. SIGNOFF PASS (``--record``): setup +3.0 ps, hold +7.0 ps, 18.25 mW (register files 6.37), IR 0.329%, 57,884 placed cells; register files -35.3 ps at SS and -26.0 ps at FF from the registers' mean.
 * ``dir_slice``: the top had been routed and its own views written at 15:05 UTC, when this record was written. Its sign-off, ``make flat-timing`` and the project's other checks had not run.
 
-Run 33 is not finished in this record: its top sign-off, its checks and the release runs of the tracker and the top are still to be read.
+The machine that held run 33 stopped at about 15:20 UTC, with the top in its sign-off and the tracker's release run going. Run 33 has no result for the top, for ``make flat-timing`` or for the project's other checks, and it is not the release run.
+
+Run 34: the release run
+-----------------------
+
+``make -j3 THREADS=7 signoff`` on a fresh clone at eed3f7d (the same design and flow as 00db08a; the commits between them change only records and docs) with an empty build folder, from 22:07 to 01:36 UTC, in one go. The clone had the locked limits beside it, so its sign-off runs compared the lock. It ended ``exit 0``: every level SIGNOFF PASS with ``--record``, and every own check and its ``-bad`` twin as they must be. The release runs then ran on its build from the same clone. Excerpts are in ``runs/34_excerpts.txt``.
+
+* ``dir_bank``: SIGNOFF PASS (28 passed), with the figures of runs 32 and 33: setup +55.8 ps at SS, hold +4.7 ps at FF, 25.71 mW (register files 23.41), IR 0.234%, 9,168 placed cells. The slew stage found no violator and the eco stage made no swap. Register files +9.4 ps at SS and +17.4 ps at FF from the registers' mean.
+* ``dir_tracker``: routing took 2,877 s. The slew stage found the same ten pins as runs 32 and 33 (worst 339.61 ps), added four buffers, routed again and left no violator and no router violation, in 3,080 s. SIGNOFF PASS (28 passed): setup +3.0 ps, hold +7.0 ps, 18.25 mW (register files 6.37), IR 0.329%, 57,884 placed cells. Register files -35.3 ps at SS and -26.0 ps at FF from the registers' mean.
+* ``dir_slice``: the eco stage kept 12 feed swaps, with bank 2 again stopped by its earliest input at -13.0 ps at SS (input 23.2 ps after its registers). 1,478 channel repeaters on 644 nets, 33,553 placed cells. SIGNOFF PASS (29 passed): setup +21.6 ps, hold +17.2 ps, 131.11 mW (register files 121.08), IR 0.863%.
+* ``make flat-timing``: ``FLAT PASS`` in all six mode and corner pairs with no budget or clock miss: setup +5.4 ps at SS in ``func`` and ``bist``; hold +34.7 ps at SS and +10.0 ps at FF in ``func`` and ``bist``, +19.2 ps at SS and +10.0 ps at FF in ``shift``. ``make flat-timing-bad`` rejects its bad input.
+* ``make gate-timing``: the worst enable slack is +77.0 ps setup (tracker, SS) and +68.8 ps hold (bank, FF); in the flat slice +359.0 ps and +97.0 ps.
+* ``make ir-sum``: 1.192% against 3.0% (top 0.863%, tracker 0.329%). ``make xcheck``: 203 samples of 6 control outputs, 0 errors. ``make scan-shift``: every chain of every level shifts, longest 392 flops (top), and the 68 register-file clock pins stay still. The floorplan checker passes at every level, ``make check-macro-clocks`` passes the bank's 16 gated pins, and each ``-bad`` twin fails on its planted fault.
+* ``signoff run signoff/LEVEL.toml --release`` on run 34's build, lock compared: ``dir_bank`` SIGNOFF PASS (29 passed), ``dir_tracker`` SIGNOFF PASS (29 passed), ``dir_slice`` SIGNOFF PASS (30 passed).
+* SLVT share, counted by ``scripts/slvt_share.tcl`` (written after run 34, see the README) on run 34's routed databases, fill, decap, taps and macros left out: ``dir_bank`` 22.8% of 9,168 cells, ``dir_tracker`` 17.7% of 57,884, top 7.5% of 33,553.
+
+Runs 32, 33 and 34 reached the same bank databases and the same tracker slew violators, and runs 32 and 34 the same sign-off figures at every level to the digits shown but the tracker's hold (+7.1 ps in run 32, +7.0 ps in runs 33 and 34). Whether the tracker's routed database repeats byte for byte was not compared, since run 32's build is gone.
+
+The scan and BIST maps, the partition budgets (``make maps RUN=34``, ``make budgets RUN=34``), the layout pictures (``make image-LEVEL``) and ``runs/signoff.csv`` are from run 34's build.
 
 Open
 ----
 
-* Release 1.1 stays as record 14 gives it (run 28, with the flat earliest-input miss of 5.1 ps open) until one clean ``make signoff`` passes every level and every own check. Run 32 passed every level's sign-off and ``make flat-timing`` in all six pairs, but its other checks never ran; run 33 had passed both partitions when this record was written.
+* Release 1.1 moves to run 34, which passed every level, ``make flat-timing`` in all six pairs with no budget miss and every own check; the earliest-input miss of run 28 is closed there.
 * The bound of 20 ps is a margin on a measured difference between the eco stage's measure and flat timing (10.7, 12.0 and 15.1 ps in runs 28 to 30), not a proof.
-* The detailed router's results were not shown to repeat for the tracker after the ordering fix; runs 32 and 33 reached the same slew violators, which is all that was compared.
+* The detailed router's results were not shown to repeat byte for byte for the tracker after the ordering fix; runs 32 to 34 reached the same slew violators and the same sign-off figures (but 0.1 ps of hold), which is all that was compared.
 * ``reports/drv_summary.rpt`` counts the 65,125 fillers and decaps that the stage removes and places again as removed cells.
 * Thin margins: tracker setup +3.0 ps, bank hold +4.7 ps; the tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. ``flow/dir_slice/eco.tcl`` repeats the shared eco stage with two changes.

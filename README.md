@@ -11,13 +11,13 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 | release | commit | run | what it is | headline figures |
 |---|---|---|---|---|
 | 1.0 | 29f2b0d | 26 | the slice signed off at every level | SIGNOFF PASS at every level and with `--release`; setup +5.9 / +3.6 / +6.5 ps at SS and hold +2.3 / +10.1 / +14.6 ps at FF (`dir_bank` / `dir_tracker` / `dir_slice`); flat setup +6.2 ps, flat hold +2.2 ps, every partition budget met; 258.8 mW at TT in the throughput workload; top IR 1.833%, 2.226% summed |
-| 1.1 | c41d4cb (built; records and checks' fixes after it) | 28 | the register files' clocks gated, for power | SIGNOFF PASS at every level and with `--release`; setup +56.5 / +3.4 / +17.0 ps at SS and hold +4.6 / +3.7 / +14.3 ps at FF; 131.1 mW at TT in the throughput workload (target at most 170 mW); flat setup +6.8 ps, flat hold +6.5 ps; one flat partition budget missed by 5.1 ps (below); top IR 0.863%, 1.191% summed |
+| 1.1 | eed3f7d (built; records after it) | 34 | the register files' clocks gated, for power | SIGNOFF PASS at every level and with `--release`; setup +55.8 / +3.0 / +21.6 ps at SS and hold +4.7 / +7.0 / +17.2 ps at FF (estimates, since the register files have a typical view only); 131.1 mW at TT in the throughput workload (target at most 170 mW); flat setup +5.4 ps, flat hold +10.0 ps, every partition budget met; top IR 0.863%, 1.192% summed |
 
-Release 1.0 stays buildable from its commit. Release 1.1 changes the RTL after the freeze, for release 1.0's power report: the register files' 68 clock pins, tied to `clk`, took most of the slice's 258.8 mW, and the Liberty charges them on every edge. Record 14 (`runs/14_clock_gating.rst`) gives the estimate, the design, the trials, the results and what is open.
+Release 1.0 stays buildable from its commit. Release 1.1 changes the RTL after the freeze, for release 1.0's power report: the register files' 68 clock pins, tied to `clk`, took most of the slice's 258.8 mW, and the Liberty charges them on every edge. Record 14 (`runs/14_clock_gating.rst`) gives the estimate, the design and the trials, and record 15 (`runs/15_flat_budget_and_routing.rst`) the fix of the flat earliest-input budget that run 28 missed and the release run.
 
 ## Targets and results
 
-**Release 1.1.** Run 28 is `make -j3 THREADS=7 signoff` on a fresh clone with an empty build folder. It built every level from the RTL, signed off `dir_bank`, `dir_tracker` and `dir_slice` with `--record` (each SIGNOFF PASS) and ran the project's own checks. The make was stopped and started again in the same clone four times, each after a commit, and each restart ran only the stages whose inputs' content had changed. Record 14 lists the commits, from 6ad5d62 to c41d4cb, and what each one ran again. On run 28's build, `signoff run signoff/LEVEL.toml --release` passes at all three levels, with the lock compared and nothing open (`runs/28_excerpts.txt`). The sign-off runs inside run 28 ran in a clone without the lock beside it (`lock` not applicable), and the release runs compare it.
+**Release 1.1.** Run 34 is `make -j3 THREADS=7 signoff` on a fresh clone at eed3f7d with an empty build folder, in one go, from 22:07 to 01:36 UTC. It built every level from the RTL, signed off `dir_bank`, `dir_tracker` and `dir_slice` with `--record` (each SIGNOFF PASS, the lock compared) and ran the project's own checks, and ended with exit 0. On run 34's build, `signoff run signoff/LEVEL.toml --release` passes at all three levels, with the lock compared (`runs/34_excerpts.txt`). Main has changed the tracker's RTL and the checks since (below), so release 1.1 is built from eed3f7d, not from main.
 
 The figures below name the run in `runs/runs.csv` (records in `runs/`) or the sign-off run behind them.
 
@@ -25,35 +25,37 @@ The RTL was frozen at commit 9d80b1e. Release 1.0 changed it once, for a finding
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power | the slice's sign-off power_mw at TT in the throughput workload at most 170 mW (this release) | 131.1 mW: `dir_bank` 25.7 mW (register files 23.4), `dir_tracker` 18.3 mW (register files 6.4), the top's own logic 10.0 mW; release 1.0 258.8 mW; the estimate from the bench's enable activity was 131.7 mW | run 28, `scripts/power_estimate.py` |
-| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +56.5 ps, `dir_tracker` +3.4 ps, `dir_slice` +17.0 ps | run 28 |
-| hold at SS and FF | closes | extracted, worst of every mode and corner: `dir_bank` +4.6 ps, `dir_tracker` +3.7 ps, `dir_slice` +14.3 ps, all at FF | run 28 |
-| sign-off | `signoff run` passes at every level | SIGNOFF PASS at `dir_bank`, `dir_tracker` and `dir_slice` | run 28 |
-| clock gates | the register files' clocks gated in every level's netlist | 68 ICGx4_ASAP7_75t_L, two for each of the 34 register files; worst slack at their enables +74.4 ps setup (tracker, SS) and +68.8 ps hold (bank, FF) | `make gate-timing` on run 28 |
-| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 28 |
+| power | the slice's sign-off power_mw at TT in the throughput workload at most 170 mW (this release) | 131.1 mW: `dir_bank` 25.7 mW (register files 23.4), `dir_tracker` 18.2 mW (register files 6.4), the top's own logic 10.0 mW; release 1.0 258.8 mW; the estimate from the bench's enable activity was 131.7 mW (an estimate, since the register files' power is only what their Liberty states) | run 34, `scripts/power_estimate.py` |
+| clock, setup at SS | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | extracted, every mode: `dir_bank` +55.8 ps, `dir_tracker` +3.0 ps, `dir_slice` +21.6 ps (estimates: the register files have a typical view only, derated in their arcs) | run 34 |
+| hold at SS and FF | closes | extracted, worst of every mode and corner: `dir_bank` +4.7 ps, `dir_tracker` +7.0 ps, `dir_slice` +17.2 ps, all at FF (estimates, as above) | run 34 |
+| sign-off | `signoff run` passes at every level | SIGNOFF PASS at `dir_bank`, `dir_tracker` and `dir_slice`, with `--record` and with `--release` | run 34 |
+| clock gates | the register files' clocks gated in every level's netlist | 68 ICGx4_ASAP7_75t_L, two for each of the 34 register files; worst slack at their enables +77.0 ps setup (tracker, SS) and +68.8 ps hold (bank, FF) | `make gate-timing` on run 34 |
+| throughput | two requests a cycle to different banks (goal 1980 per kcycle) | 2000 per kcycle | sign-off bench, every level, run 34 |
 | latency without snoops | at most 10 cycles | 9 cycles, every bank and home | same |
 | BIST | March C- on all 34 macros within 4,000 cycles, pass or fail per macro | 1,438 cycles; passes on every macro and fails exactly the faulty one, on the RTL and on the bank and tracker netlists | same, and gatesim of both partitions |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 28 |
-| SLVT share | at most 32% of cells | routed: `dir_bank` 22.7%, `dir_tracker` 17.7%, top 7.5% | run 28, routed databases, fill, decap and taps left out |
-| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 28 |
-| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,340 um2, `dir_tracker` 13,385 um2, `dir_slice` 52,414 um2 | run 28 (`goals`) |
-| channels between partitions | at most 12 um | widest 11.83 um | run 28 (floorplan checker) |
-| scan chains | at most 400 flops | longest 392 flops (top); shift pattern 392 cycles | `make maps RUN=28`, `make scan-shift` |
-| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.235%, `dir_tracker` 0.328%, top 0.863%; sum 1.191% | run 28, `make ir-sum` |
-| flat timing in all three modes with extracted parasitics | closes | setup +6.8 ps at SS in `func` and `bist`; hold +35.1 ps at SS and +6.5 ps at FF in `func` and `bist`, +14.6 ps and +6.5 ps in `shift`; every partition budget met but one: in `shift` at SS the top's `scan_in[13]` reaches bank 2 5.1 ps before bank 2's mean clock arrival, against the 0 ps earliest-input budget (open, record 14) | `make flat-timing` on run 28 |
-| cells | about 116,000 placed | 128,131 routed, fill, decap and taps left out: `dir_bank` 9,176 each, `dir_tracker` 57,882, top 33,545 with 1,415 channel repeaters | run 28 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 | pass at all three levels | run 34 |
+| SLVT share | at most 32% of cells | routed: `dir_bank` 22.8% of 9,168 cells, `dir_tracker` 17.7% of 57,884, top 7.5% of 33,553 | `scripts/slvt_share.tcl` on run 34's routed databases, fill, decap, taps and macros left out |
+| starting utilization | 54% in both partitions | 54% in both (floorplan from the synthesized area) | run 34 |
+| outline | goals of 6,400, 13,500 and 53,000 um2 | `dir_bank` 6,340 um2, `dir_tracker` 13,385 um2, `dir_slice` 52,414 um2 | run 34 (`goals`) |
+| channels between partitions | at most 12 um | widest 11.83 um | run 34 (floorplan checker) |
+| scan chains | at most 400 flops | longest 392 flops (top); shift pattern 392 cycles | `make maps RUN=34`, `make scan-shift` |
+| static IR drop | 3% in all, 0.5% a partition and 2.5% the top | `dir_bank` 0.234%, `dir_tracker` 0.329%, top 0.863%; sum 1.192% | run 34, `make ir-sum` |
+| flat timing in all three modes with extracted parasitics | closes | setup +5.4 ps at SS in `func` and `bist`; hold +34.7 ps at SS and +10.0 ps at FF in `func` and `bist`, +19.2 ps and +10.0 ps in `shift`; every partition budget met (estimates, as above) | `make flat-timing` on run 34 |
+| cells | about 116,000 placed | 128,148 routed, register files counted, fill, decap and taps left out: `dir_bank` 9,176 each, `dir_tracker` 57,886, top 33,558 with 1,478 channel repeaters | run 34 |
 
 ## Status
 
-Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`. Run 28 did all of it, with the sign-off of every level and the project's own checks. `TRACKER_ENTRIES` is 32, set from the cell counts. `signoff/pending` is empty.
+Every level is synthesized at full size, placed, given a clock tree, routed, repaired on its extracted parasitics and streamed to GDS by `make`. Run 34 did all of it at eed3f7d, with the sign-off of every level and the project's own checks. `TRACKER_ENTRIES` is 32, set from the cell counts.
 
-What release 1.1 adds (record 14): a clock gate on each register file clock pin, shut while scan shifts (`rtl/clock_gate.sv`). The partitions' clock-tree stage places each register file's gates and its own clock buffer, and brings the register files to the registers' mean arrival; it stops on a register-file clock pin that is not behind a gate of its own. The bank's lookup and BIST inputs and the tracker's BIST inputs have new budgets, for the gates' enables. The top's feeds are sized from the middle arrival, and the top's eco stage brings each partition to the top's registers by threshold swaps, never later. Power is 131.1 mW, from 258.8 mW; in the latency run of the bench it is 100.4 mW, from 254.7 mW (study in record 14).
+What release 1.1 adds (records 14 and 15): a clock gate on each register file clock pin, shut while scan shifts (`rtl/clock_gate.sv`). The partitions' clock-tree stage places each register file's gates and its own clock buffer, and brings the register files to the registers' mean arrival; it stops on a register-file clock pin that is not behind a gate of its own. The bank's lookup and BIST inputs and the tracker's BIST inputs have new budgets, for the gates' enables. The top's feeds are sized from the middle arrival, and the top's eco stage brings each partition to the top's registers by threshold swaps, never later and never to less than 20 ps between a partition's earliest input and its registers. A slew stage repairs the partitions' routed wires. Power is 131.1 mW, from 258.8 mW; in the latency run of the bench it is 100.4 mW, from 254.7 mW (study in record 14).
 
-What is open or thin: flat timing's earliest-input budget in `shift` at SS misses by 5.1 ps at bank 2 (flat hold there +14.6 ps; record 14 gives the cause and the two possible fixes), so `make flat-timing` reports `FLAT FAIL shift slow` and `make signoff` ends with that failure. Since commit 6d241f7 the top's feed swaps keep every partition input at least 20 ps after its registers by the eco stage's measure, and since 00db08a a slew stage repairs the partitions' routed wires: in run 32 (`make -j3 THREADS=7 signoff` at 00db08a) every level passed sign-off and `make flat-timing` passed in all six mode and corner pairs with no budget miss, but the machine stopped before its other checks ran; run 33 repeats it (record 15). Until one such make passes every check, release 1.1 stays at run 28. Setup in the tracker (+3.4 ps) and hold in every level (+3.7 to +14.3 ps) have little margin. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with one change.
+The project's own checks in run 34 (record 15): `make flat-timing` passes in all six mode and corner pairs with every partition budget met, `make gate-timing`, `make ir-sum` (1.192% against 3.0%), `make xcheck`, `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`) are generated from run 34.
 
-The project's own checks in run 28 (record 14): `make flat-timing` fails in `shift` at SS on the budget miss above and passes in the five other mode and corner pairs. `make ir-sum` (1.191% against 3.0%), `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. `make xcheck` failed inside run 28, because its own elaboration had no model of the kit's clock gate; with the project's model added (`tests/xcheck/run.sh`) it passes on run 28's RTL, and `make xcheck-bad` fails as it must, both run on run 28's build from the main checkout. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`, the last with the miss marked) are generated from run 28.
+The hand-off views of release 1.1 are those that `make views` built inside run 34: GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
 
-The hand-off views of release 1.1 are those that `make views` built inside run 28: GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
+What is thin in release 1.1: setup in the tracker (+3.0 ps) and hold in the bank (+4.7 ps) have little margin, and rest on register files with a typical view only. The 20 ps between a partition's earliest input and its registers is a margin on the difference between the eco stage's measure and flat timing (10.7 to 15.1 ps seen), not a proof. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with two changes.
+
+Main after release 1.1 (not laid out yet). Commit fc8a938 changes the tracker's RTL so that it meets the plan's rates: each payload lane picks a waiting entry every cycle from any bank, so a bank never idles while an entry waits for it (one lookup a cycle into each bank, 2.00 requests a cycle at the slice on two channels to different banks, where release 1.1 took 0.68 into one bank and 1.04 to 1.13 on two); the tracker uses a returned output credit in the cycle its input register holds it (15 snoops in 15 cycles, where release 1.1 took 18); and an eviction snoops 4 cycles after its L3 and releases its victim entry 8 + t cycles after it, for agents that answer t cycles after the snoop (release 1.1: 8 and 16 + t). The unit benches of the tracker (`tests/tracker/run.sh`) and the top (`tests/top/run.sh`) test each rate, and each of those tests fails on release 1.1's RTL. The stream of evictions still misses the plan's rate: one eviction every 3.34, 4.50 and 5.58 cycles for t = 1, 5 and 9 against the plan's 3.0, 4.0 and 5.0, and (12 + t) / 4 is the bound under the pipeline's own timing; `evict_rate` fails and stands in `signoff/pending`. The tracker then needs a new layout and every level a new sign-off, flat timing and own checks; until then `make signoff` on main has not been run, and release 1.1's figures above are not figures of main.
 
 The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist, and no register file clock pulses while it does), `make check-floorplan`, `make check-macro-clocks`, `make flat-timing`, `make ir-sum` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`; `scan-shift` has two) that must fail on a planted fault.
 
@@ -87,7 +89,7 @@ CI runs this on every landing (`.ci/run`). It runs `signoff run signoff/dir_slic
 | `make maps RUN=n`, `make budgets RUN=n` | the scan and BIST maps and the partition budgets in `doc/`, from the routed databases and the flat timing of run `n` (`make budgets` needs the Debian package `python3-tk`) |
 | `make check-floorplan` | floorplan and scan targets on the placed partitions |
 
-The recorded runs used `make -j3 THREADS=7 signoff`. Not every figure repeats at a fixed thread count: the bank's databases came out byte for byte equal in runs 28 and 30, but run 30's tracker left its clock-tree stage other than run 28's from the same inputs, and its routes, swaps and figures then differed (record 15). The clock-tree stage's one ordering by object handles was replaced by an ordering by name after run 30; that this makes the tracker repeat is not shown.
+The recorded runs used `make -j3 THREADS=7 signoff`. Not every figure repeats at a fixed thread count: the bank's databases came out byte for byte equal in runs 28 and 30, but run 30's tracker left its clock-tree stage other than run 28's from the same inputs, and its routes, swaps and figures then differed (record 15). The clock-tree stage's one ordering by object handles was replaced by an ordering by name after run 30. Runs 32, 33 and 34 then came to the same bank databases, the same tracker slew violators and the same sign-off figures but 0.1 ps of tracker hold; that the tracker's databases repeat byte for byte is not shown.
 
 ## Layout of the repository
 
