@@ -61,6 +61,8 @@ There is one SDC for each level, ``flow/LEVEL/LEVEL.sdc``, in ps and fF. It read
      - 10000 ps
      - ``test_mode`` at 1
 
+Cells and nets are derated by 5%, early and late. The register files have a typical view only, so they get 10%, both on their delays and on their own setup and hold checks (``-cell_check``). A cell-delay derate reaches only the arcs through a macro, and would leave a register file pin's 50 ps of setup and hold at the typical figure. For the checks the early factor is 1.10 as well, because OpenSTA scales the hold requirement itself with it (55 ps at 1.10, 45 ps at 0.90). The top has no register file of its own, and its SDC gives the same derates to any it finds, which happens only in flat timing.
+
 The BIST select flops map to cells with only an inverted output, so ``bist`` holds their QN at 0. At the top, ``scan_out`` has a false path in ``func`` and ``bist`` because the tester samples it only in shift.
 
 Partition budgets

@@ -18,6 +18,18 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Register files
+# None is in this level's own netlist. Flat timing links the partitions' netlists in, and there
+# the register files, which have a typical view only, carry the partitions' doubled derate, on
+# their own setup and hold checks too. The early check factor grows the hold requirement.
+set register_files [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile_*"]
+if {[llength $register_files]} {
+    set_timing_derate -early -cell_delay 0.90 $register_files
+    set_timing_derate -late -cell_delay 1.10 $register_files
+    set_timing_derate -early -cell_check 1.10 $register_files
+    set_timing_derate -late -cell_check 1.10 $register_files
+}
+
 # Mode pins
 if {$mode eq "func"} {
     # Mission mode keeps scan and test logic idle, and the tester holds the scan inputs low.

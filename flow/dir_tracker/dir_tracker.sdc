@@ -17,9 +17,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-# The register files have a typical view only, so they carry twice the derate.
+# The register files have a typical view only, so they carry twice the derate, on their own
+# setup and hold checks too. A cell-delay derate reaches only the arcs through them, and the
+# early check factor is above one because it scales the hold requirement itself.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Mode pins
 if {$mode eq "func"} {
