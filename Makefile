@@ -52,7 +52,7 @@ signoff: signoff-dir_slice
 	done; \
 	for check in flat-timing gate-timing flat-timing-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad scan-shift-gates-bad \
 	        check-floorplan-dir_bank check-floorplan-dir_tracker check-floorplan-dir_slice check-floorplan-faults \
-	        check-floorplan-lef-faults check-macro-clocks check-macro-clocks-bad; do \
+	        check-floorplan-lef-faults check-macro-clocks check-macro-clocks-bad slvt-share slvt-share-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -132,6 +132,8 @@ The place stage stops on an unconstrained endpoint or unclocked register (``chec
 
 ``scripts/check_floorplan.tcl`` holds a placed level and its settings to the floorplan and scan targets: 54% starting utilization in the partitions, the halos and pin channels, the pin edges, layers and bit order, the top's channel order, macro orientation, the routing layers (M6 in the partitions, M7 at the top), channels between partitions of at most 12 um, and chains of at most 400 flops from each ``scan_in`` to its own ``scan_out`` with no crossing into a partition. ``make check-floorplan-faults`` plants one fault of each kind in the placed bank (``tests/cases/floorplan_faults.tcl``) and passes only if the checker reports every one.
 
+``make slvt-share`` reads each level's routed database (``build/LEVEL/eco.odb``) and holds its SLVT share to the specification's 32% of cells (``scripts/slvt_share.tcl``). A cell here is a standard cell of the logic. Fill, decap and tap cells are left out, since they carry a threshold implant but no logic (the eco stage gives a filler the flavor of a swapped neighbour), and so are the register files and, at the top, the partitions. Each level is judged alone, which bounds the slice as a whole too. The check fails on a missing database, a design without logic cells and a cell of no known flavor, and writes ``build/checks/slvt_share.rpt``. ``make slvt-share-bad`` gives it a design with 3 SLVT of 7 logic cells (42.9%) beside 20 RVT fill, decap and tap cells, which would read 11.1% if they were counted, the same with an SRAM-flavor cell, one with fill and taps alone, and a missing database (``tests/cases/slvt_share_bad.def``, ``tests/cases/slvt_share_faults.tcl``), and passes only if each fails for its own reason.
+
 Flat timing and the IR sum
 --------------------------
 

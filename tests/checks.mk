@@ -87,3 +87,38 @@ check-macro-clocks-bad: build/dir_bank/place.odb
 	        || { tail -n 20 build/checks/macro_clocks_$$fault.log; echo "the register-file clock check missed the $$fault fault"; exit 1; }; \
 	done
 	@echo "the register-file clock check stops on a bypassed and on a shared gate"
+
+# SLVT share of each level's routed database as the flow left it (build/LEVEL/eco.odb), which
+# it builds none of. Every level is held to 32% alone, so the slice is too.
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	@mkdir -p build/checks
+	@rm -f build/checks/slvt_share.rpt
+	@status=0; for level in dir_bank dir_tracker dir_slice; do \
+	    LEVEL=$$level DB=build/$$level/eco.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl \
+	        > build/checks/slvt_share_$$level.log 2>&1 || status=1; \
+	    grep -q "^SLVT PASS $$level:" build/checks/slvt_share_$$level.log || status=1; \
+	    grep '^SLVT ' build/checks/slvt_share_$$level.log >> build/checks/slvt_share.rpt \
+	        || { tail -n 5 build/checks/slvt_share_$$level.log; echo "SLVT FAIL $$level: no share was measured" >> build/checks/slvt_share.rpt; }; \
+	done; cat build/checks/slvt_share.rpt; exit $$status
+
+# A design with 3 SLVT of 7 logic cells and 20 RVT fill, decap and tap cells, the same with a
+# cell of no known flavor, one with fill and taps alone, and a database that does not exist
+slvt-share-bad:
+	@rm -rf build/checks/slvt_bad
+	@mkdir -p build/checks/slvt_bad
+	@OUT=build/checks/slvt_bad openroad -no_init -no_splash -exit tests/cases/slvt_share_faults.tcl > build/checks/slvt_bad/build.log 2>&1 \
+	    || { tail -n 20 build/checks/slvt_bad/build.log; echo "the SLVT share's bad inputs were not built"; exit 1; }
+	@for case in share unknown empty missing; do \
+	    if LEVEL=$$case DB=build/checks/slvt_bad/$$case.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl \
+	        > build/checks/slvt_bad/$$case.log 2>&1; then echo "the SLVT share passed the $$case case"; exit 1; fi; \
+	done
+	@grep -q '^SLVT FAIL share: 42.9% of 7 cells' build/checks/slvt_bad/share.log \
+	    || { echo "the SLVT share failed the planted share for another reason"; exit 1; }
+	@grep -q '^SLVT FAIL unknown: cells of no known threshold flavor: INVx1_ASAP7_75t_SRAM$$' build/checks/slvt_bad/unknown.log \
+	    || { echo "the SLVT share failed the unknown flavor for another reason"; exit 1; }
+	@grep -q '^SLVT FAIL empty: .* has no logic cell$$' build/checks/slvt_bad/empty.log \
+	    || { echo "the SLVT share failed the design without logic for another reason"; exit 1; }
+	@grep -q '^SLVT FAIL missing: .* is missing$$' build/checks/slvt_bad/missing.log \
+	    || { echo "the SLVT share failed the missing database for another reason"; exit 1; }
+	@echo "the SLVT share check rejects its four bad inputs"
