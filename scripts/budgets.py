@@ -734,7 +734,9 @@ def document(run, build, constraints, groups, measured, timing, misses):
               "worst margin of each budget. The tables turn each margin back into the time it was measured at, "
               "counted from the copy's own mean clock arrival. For a latest arrival that is the budget less the margin, "
               "and for the earliest input the budget plus the margin. A latest output is the time at which the output "
-              "leaves its driver inside the partition. Each bank row gives the worst of the four copies.", ""]
+              "leaves its driver inside the partition. Each arrival is taken at the worse of the rising and falling "
+              "edge, the later one for a latest arrival and the earlier one for the earliest input. Each bank row gives "
+              "the worst of the four copies.", ""]
     for level in PARTITIONS:
         header = ["mode", "corner", "figure", "budget (ps)", "measured (ps)", "margin (ps)"]
         if len(PARTITIONS[level]["copies"]) > 1:

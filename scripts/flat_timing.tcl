@@ -59,7 +59,8 @@ set gates [gate_enable_line dir_slice $mode $corner $out/gates.rpt]
 # latest output (25% of the period in a bank, 20% in the tracker). Outside shift, a bank's
 # lookup inputs may come until 35% of the period and its BIST inputs until 50%, since they reach
 # the register files' clock gates in the same cycle (flow/dir_bank/dir_bank.sdc), and the
-# tracker's BIST inputs until 50% (flow/dir_tracker/dir_tracker.sdc).
+# tracker's BIST inputs until 50% (flow/dir_tracker/dir_tracker.sdc). Each arrival is the
+# worse of the rising and falling edge.
 proc budgets {partition period} {
     set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
     lassign $shares input output
@@ -78,6 +79,12 @@ proc input_max_budget {partition port period mode} {
         }
     }
     return [dict get [budgets $partition $period] input_max]
+}
+proc latest_arrival {pin} {
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+proc earliest_arrival {pin} {
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
 }
 set latencies [dict get [::clock_arrival::latencies] clk]
 set failures 0
@@ -112,15 +119,15 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
             if {[get_property $leaf is_hierarchical]} continue
             set leaf_direction [get_property $leaf direction]
             if {$direction eq "input" && $leaf_direction eq "input"} {
-                set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
-                set early [expr {[get_property $leaf arrival_min_rise] - $mean}]
+                set late [expr {[latest_arrival $leaf] - $mean}]
+                set early [expr {[earliest_arrival $leaf] - $mean}]
                 dict set worst input_max [expr {min([dict get $worst input_max], [input_max_budget $partition $port $period $mode] - $late)}]
                 if {![dict exists $port_latest $port] || $late > [dict get $port_latest $port]} {
                     dict set port_latest $port $late
                 }
                 dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budget input_min])}]
             } elseif {$direction eq "output" && $leaf_direction eq "output"} {
-                set late [expr {[get_property $leaf arrival_max_rise] - $mean}]
+                set late [expr {[latest_arrival $leaf] - $mean}]
                 dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budget output_max] - $late)}]
             }
         }

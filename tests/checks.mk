@@ -60,13 +60,18 @@ flat-timing:
 	    grep -E '^FLAT|^flat|^GATES' build/flat/$$mode-$$corner.log || { echo "flat $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
 
-# The top's SDC with the clock cut to 900 ps must fail setup
+# The top's SDC with the clock cut to 900 ps must fail setup, after the budgets of every copy
 flat-timing-bad:
+	@rm -rf build/flat/bad
 	@mkdir -p build/flat
 	@sed 's/set period 1176/set period 900/' flow/dir_slice/dir_slice.sdc > build/flat/bad.sdc
 	@if MODE=func CORNER=slow SDC=build/flat/bad.sdc OUT=build/flat/bad sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	    > build/flat/bad.log 2>&1; then echo "flat timing passed the bad input"; exit 1; fi
 	@grep -q "^FLAT FAIL" build/flat/bad.log || { echo "flat timing failed on the bad input for another reason"; exit 1; }
+	@for copy in u_bank0 u_bank1 u_bank2 u_bank3 u_tracker; do \
+	    grep -q "^$$copy " build/flat/bad/func/slow/budgets.rpt \
+	        || { echo "flat timing did not reach the budgets of $$copy on the bad input"; exit 1; }; \
+	done
 	@echo "flat timing rejects the bad input"
 
 # The clock-tree stage's register-file clock check on the placed bank: it passes the bank as
