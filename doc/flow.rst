@@ -61,6 +61,8 @@ There is one SDC for each level, ``flow/LEVEL/LEVEL.sdc``, in ps and fF. It read
      - 10000 ps
      - ``test_mode`` at 1
 
+Cells and nets are derated by 5%, early and late. The register files have a typical view only, so they get 10%, both on their delays and on their own setup and hold checks (``-cell_check``). A cell-delay derate reaches only the arcs through a macro, and would leave a register file pin's 50 ps of setup and hold at the typical figure. For the checks the early factor is 1.10 as well, because OpenSTA scales the hold requirement itself with it (55 ps at 1.10, 45 ps at 0.90). The top has no register file of its own, and its SDC gives the same derates to any it finds, which happens only in flat timing.
+
 The BIST select flops map to cells with only an inverted output, so ``bist`` holds their QN at 0. At the top, ``scan_out`` has a false path in ``func`` and ``bist`` because the tester samples it only in shift.
 
 Partition budgets
@@ -130,9 +132,11 @@ The place stage stops on an unconstrained endpoint or unclocked register (``chec
 
 ``scripts/check_floorplan.tcl`` holds a placed level and its settings to the floorplan and scan targets: 54% starting utilization in the partitions, the halos and pin channels, the pin edges, layers and bit order, the top's channel order, macro orientation, the routing layers (M6 in the partitions, M7 at the top), channels between partitions of at most 12 um, and chains of at most 400 flops from each ``scan_in`` to its own ``scan_out`` with no crossing into a partition. ``make check-floorplan-faults`` plants one fault of each kind in the placed bank (``tests/cases/floorplan_faults.tcl``) and passes only if the checker reports every one.
 
+``make slvt-share`` reads each level's routed database (``build/LEVEL/eco.odb``) and holds its SLVT share to the specification's 32% of cells (``scripts/slvt_share.tcl``). A cell here is a standard cell of the logic. Fill, decap and tap cells are left out, since they carry a threshold implant but no logic (the eco stage gives a filler the flavor of a swapped neighbour), and so are the register files and, at the top, the partitions. Each level is judged alone, which bounds the slice as a whole too. The check fails on a missing database, a design without logic cells and a cell of no known flavor, and writes ``build/checks/slvt_share.rpt``. ``make slvt-share-bad`` gives it a design with 3 SLVT of 7 logic cells (42.9%) beside 20 RVT fill, decap and tap cells, which would read 11.1% if they were counted, the same with an SRAM-flavor cell, one with fill and taps alone, and a missing database (``tests/cases/slvt_share_bad.def``, ``tests/cases/slvt_share_faults.tcl``), and passes only if each fails for its own reason.
+
 Flat timing and the IR sum
 --------------------------
 
-``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 0 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails.
+``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives, each taken at the worse of the rising and falling edge: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 0 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails, and only once it has written the budget row of every copy.
 
 ``make ir-sum`` adds the worst static drop of the top and the worst of the partitions from their sign-off runs and holds the sum to 3%. ``make ir-sum-bad`` feeds it reports that add up to 3.1% (``tests/cases/ir_sum_bad/``).
