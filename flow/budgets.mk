@@ -11,7 +11,7 @@ budgets:
 	@test -n "$(RUN)" || { echo "budgets needs RUN, the run that made $(BUILD)"; exit 1; }
 	@BUILD=$(BUILD) RUN=$(RUN) OUT=doc python3 scripts/budgets.py
 
-# Copies of BUILD's flat reports with one bank output 5 ps late at FF, and with the tracker's
+# Copies of BUILD's flat reports with bank 2's output 5 ps late at FF (the rest of the build's report kept), and with the tracker's
 # row cut short at SS in shift. Each must fail for its own reason and write no document.
 budgets-bad:
 	@rm -rf $(BUDGET_CHECKS)
@@ -19,7 +19,7 @@ budgets-bad:
 	    mkdir -p $(BUDGET_CHECKS)/$$case/flat; \
 	    cp -r $(BUILD)/flat/func $(BUILD)/flat/bist $(BUILD)/flat/shift $(BUDGET_CHECKS)/$$case/flat/ || exit 1; \
 	done
-	@cp tests/cases/budgets_output_miss.rpt $(BUDGET_CHECKS)/miss/flat/func/fast/budgets.rpt
+	@awk -f tests/cases/budgets_output_miss.awk $(BUILD)/flat/func/fast/budgets.rpt > $(BUDGET_CHECKS)/miss/flat/func/fast/budgets.rpt
 	@cp tests/cases/budgets_unreadable.rpt $(BUDGET_CHECKS)/unreadable/flat/shift/slow/budgets.rpt
 	@if BUILD=$(BUDGET_CHECKS)/miss RUN=bad OUT=$(BUDGET_CHECKS)/miss python3 scripts/budgets.py \
 	    > $(BUDGET_CHECKS)/miss.log 2>&1; then echo "budgets passed a bank output 5 ps late"; exit 1; fi
