@@ -1,0 +1,66 @@
+Tracker rates and stronger checks after release 1.1
+===================================================
+
+Release 1.1 served every request correctly, but three parts of the tracker ran slower than the plan, and three checks behind the sign-off were weaker than the plan and the requirements state. This record covers the mends on main after release 1.1 (commits fc8a938 and cd9a1a0 with the commits merged into them) and trial 35, the first placement of the changed tracker. None of it has been routed or signed off yet.
+
+Cause and fix
+-------------
+
+* Idle bank slots. Each payload lane picked for a given bank in one cycle of four, two cycles ahead, and every such pick took the slot from that cycle's new request, which then needed a pick of its own. Under a stream of requests that park behind live lines, entries waited while their bank had free cycles, and dispatch ran out of entries. Each lane now picks one waiting entry a cycle from any bank; a pick gives way to a victim release or to the other lane's pick for its bank, and a replay takes its bank's credits when it is loaded.
+* Credits one cycle late. The snoop unit and the finish unit counted a returned output credit a cycle after the tracker's input register held it, so the 4-slot queue loop took 5 cycles. The send now also uses the registered pulse in its own cycle (one OR gate).
+* Slow evictions. An evict slot spent a cycle in a NEW state, its first snoop went through the pick, take, payload and job registers although a slot reads no payload, the last answer was seen a cycle late and the victim release passed through two more registers. A slot now snoops from its own registers in the first cycle after L3, asks for its release in the cycle of its last answer, and the release goes into the bank's lookup register in that cycle. A ready release or replay goes first only in the cycle right after a victim release, so that the lookup behind it can take the freed victim entry.
+* Checks. The register files' 10% derate reached only the arcs through them, not their setup and hold checks, and flat timing derated them by 5%. The SLVT target had no check that could fail. Flat timing held the partition budgets to rising arrivals only.
+
+Results
+-------
+
+Unit benches (``tests/tracker/run.sh``, ``tests/top/run.sh``), release 1.1's RTL against main's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.1
+     - main
+     - plan
+   * - ``slice_bank_rate``, one bank, requests a cycle
+     - 0.680 to 0.692
+     - 1.000
+     - 1.00
+   * - ``slice_pair_rate``, two channels to two banks
+     - 1.040 to 1.131
+     - 2.000
+     - 2.00
+   * - ``snoop_rate``, 15 SnpInv of a GetM
+     - 18 cycles
+     - 15
+     - 15
+   * - ``evict_timing``, SnpInv after the evicting L3
+     - 8 cycles
+     - 4
+     - 4
+   * - ``evict_timing``, victim release in L0
+     - 16 + t
+     - 8 + t
+     - 8 + t to 11 + t
+   * - ``evict_rate``, cycles per eviction, t = 1, 5, 9
+     - 7.12, 7.99, 8.99
+     - 3.34, 4.50, 5.58
+     - 3.0, 4.0, 5.0
+
+``evict_rate`` fails and stands in ``signoff/pending``: a victim entry is held 11 + t cycles from the evicting L3 to the release's L3, and the next eviction into it reaches L3 a cycle later at best, so (12 + t) / 4 is the bound (3.25, 4.25, 5.25, which the stream reaches from its fifth to its twenty-fifth eviction). The tracker bench's lint now waives the clock-gate model's latch, and its BIST commands are driven at the falling clock edge, since Verilator ran them as blocking writes at the rising edge and the gated register files took the next command's address (the clean march reported both register files failing). ``signoff run signoff/dir_slice.toml --only design,bench,coverage,mutants`` passes on the merged RTL (lines 99.7%, branches 99.0%, mutants 26 of 30 and 16 of 20).
+
+On run 34's databases, the stronger register-file check moves the bank's hold at FF from +4.7 to -0.3 ps at ``u_sram_h2`` ``wdata_in[58]`` (sign-off's slack group on a copy of the bank), and leaves the tracker's and the flat design's worst slacks as they were. The SLVT check gives 22.8%, 17.7% and 7.5%. Flat timing on both edges still passes everywhere; the falling edge decides some budgets, bank 2's earliest input in ``shift`` at SS going from +4.6 to +3.5 ps.
+
+Trial 35
+--------
+
+``make THREADS=7 build/dir_tracker/groute.odb`` on a fresh clone at fc8a938, beside the CI run. The synthesized tracker has 55,122 cells where release 1.1's had 55,615. After placement the worst setup slack in the flow's mode is +6.2 ps at SS (run 34: -23.3 ps). After the clock tree it is -47.2 ps, TNS -317.7 ps, every worst path from the bank's ``vic_sharers`` inputs through about eight levels of the evict slots' empty and holder tests into ``u_evict_slots/state``; two hold buffers on each such input take 60 ps of it. The inputs arrive 764.4 ps into the cycle by their budget, so the slot's first-cycle use of the holders is what the layout cannot carry as it stands. Either the holders' test moves out of that cycle (for instance a registered empty flag, at the cost of a cycle that the plan's 4-cycle snoop does not leave) or the input budget changes with the bank's output timing; neither was tried.
+
+Open
+----
+
+* The tracker, and so every level, needs a new layout and sign-off with these changes; the CTS miss above comes first.
+* ``evict_rate`` misses the plan's rate (above). The Murphi pipeline model still issues evict-slot releases strictly first and was not run again.
+* No bad input fails only through a falling-edge arrival, so the two-edge code of flat timing is exercised by ``make flat-timing-bad`` but not proven by a failure of its own.
+* The register files' power and the timing through them rest on a typical view only, so those figures are estimates.
