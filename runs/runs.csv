@@ -53,4 +53,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 34,dir_bank,route,+55.8,0,+4.7,0,0,6000.5 core,"record 15: make -j3 THREADS=7 signoff from an empty build folder on a fresh clone at eed3f7d, one go, exit 0; figures as runs 32 and 33; SIGNOFF PASS (--record) and --release; power 25.71 mW, IR 0.234%, 9,168 placed cells"
 34,dir_tracker,route,+3.0,0,+7.0,0,0,12861 core,"record 15: same make; slew stage repaired the same 10 pins with 4 buffers; SIGNOFF PASS (--record) and --release; power 18.25 mW, IR 0.329%, 57,884 placed cells"
 34,dir_slice,route,+21.6,0,+17.2,0,0,50428 core,"record 15: same make; 12 feed swaps, bank 2 bounded at -13.0 ps at SS; SIGNOFF PASS (--record); power 131.11 mW, IR 0.863%; flat timing passes in every mode with no budget miss, setup +5.4 ps, hold +10.0 ps at FF; every own check passes; release 1.1"
-35,dir_tracker,cts,-47.2,-317.7,,,,,"record 16: make THREADS=7 build/dir_tracker/groute.odb on a fresh clone at fc8a938 (tracker rates mended); placed +6.2 ps, after the clock tree -47.2 ps on vic_sharers inputs into the evict slots; a trial, not routed"
+35,dir_tracker,cts,-47.2,-317.7,,,,,"record 16: make THREADS=7 build/dir_tracker/groute.odb on a fresh clone at fc8a938 (tracker rates mended); placed +6.2 ps, after the clock tree -47.2 ps on vic_sharers inputs into the evict slots; global routing stopped with congestion (GRT-0116)"
