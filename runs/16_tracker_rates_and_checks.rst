@@ -55,7 +55,7 @@ On run 34's databases, the stronger register-file check moves the bank's hold at
 Trial 35
 --------
 
-``make THREADS=7 build/dir_tracker/groute.odb`` on a fresh clone at fc8a938, beside the CI run. The synthesized tracker has 55,122 cells where release 1.1's had 55,615. After placement the worst setup slack in the flow's mode is +6.2 ps at SS (run 34: -23.3 ps). After the clock tree it is -47.2 ps, TNS -317.7 ps, every worst path from the bank's ``vic_sharers`` inputs through about eight levels of the evict slots' empty and holder tests into ``u_evict_slots/state``; two hold buffers on each such input take 60 ps of it. The inputs arrive 764.4 ps into the cycle by their budget, so the slot's first-cycle use of the holders is what the layout cannot carry as it stands. Either the holders' test moves out of that cycle (for instance a registered empty flag, at the cost of a cycle that the plan's 4-cycle snoop does not leave) or the input budget changes with the bank's output timing; neither was tried. Global routing then stopped with congestion (``GRT-0116``, the router suggesting a layer adjustment of 16% in place of 25%), where run 34's tracker routed globally from the same floorplan; the congestion map was not read before the session ended, so its place and cause are not known.
+``make THREADS=7 build/dir_tracker/groute.odb`` on a fresh clone at fc8a938, beside the CI run. The synthesized tracker has 55,122 cells where release 1.1's had 55,615. After placement the worst setup slack in the flow's mode is +6.2 ps at SS (run 34: -23.3 ps). After the clock tree it is -47.2 ps, TNS -317.7 ps, every worst path from the bank's ``vic_sharers`` inputs through about eight levels of the evict slots' empty and holder tests into ``u_evict_slots/state``; two hold buffers on each such input take 60 ps of it. The inputs arrive 764.4 ps into the cycle by their budget, so the slot's first-cycle use of the holders is what the layout cannot carry as it stands. Either the holders' test moves out of that cycle (for instance a registered empty flag, at the cost of a cycle that the plan's 4-cycle snoop does not leave) or the input budget changes with the bank's output timing; neither was tried. Global routing then stopped with congestion (``GRT-0116``, the router suggesting a layer adjustment of 16% in place of 25%), where run 34's tracker routed globally (core 12,861 um2 at 57.2% after placement, this trial 12,917 um2 at 57.7%); the congestion map was not read before the session ended, so its place and cause are not known.
 
 Open
 ----
