@@ -85,9 +85,11 @@ module evict_slots
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       busy[s] = state[s] != FREE;
-      want_snoop[s] = state[s] == SNOOP;
+      // A slot loaded with no holders waits for its release in SNOOP, so that the load does
+      // not decode the bank's holder vector in the cycle it arrives.
+      want_snoop[s] = (state[s] == SNOOP) & (vector[s] != '0);
       want_finish[s] = state[s] == FINISH;
-      release_waiting[s] = state[s] == RELEASE;
+      release_waiting[s] = (state[s] == RELEASE) | ((state[s] == SNOOP) & (vector[s] == '0));
       collecting[s] = (state[s] == COLLECT) & (vector[s] != '0);
       line[s] = line_of(2'(s / VICTIM_ENTRIES), set[s], tag[s]);
       released[s] = result_valid[s / VICTIM_ENTRIES]
@@ -115,7 +117,11 @@ module evict_slots
 
       unique case (state[s])
         SNOOP: begin
-          if (snoop_take[s]) begin
+          if (vector[s] == '0) begin
+            if (release_take[s]) begin
+              state_next[s] = RELEASING;
+            end
+          end else if (snoop_take[s]) begin
             state_next[s] = COLLECT;
           end
         end
@@ -162,7 +168,7 @@ module evict_slots
 
       // The bank reuses victim entry k only after its victim release is back
       if (load[s]) begin
-        state_next[s] = (vic_sharers[s / VICTIM_ENTRIES] == '0) ? RELEASE : SNOOP;
+        state_next[s] = SNOOP;
         vector_next[s] = vic_sharers[s / VICTIM_ENTRIES];
       end
     end
