@@ -28,3 +28,9 @@ set grid_macro_m5 {0.12 0.072 2.16 0.6}
 
 # Placement
 set place_density 0.65
+
+# Hold margin at the tree, and 5 ps less at global routing. At the default 15, run 36's bank
+# left global routing with +10.6 ps of hold at FF from bist_data into a register file's write
+# data, and sign-off on the routed extraction read -1.8 ps there, with the register files'
+# hold check derated. Setup had +38.7 ps at SS.
+set hold_margin 25
