@@ -28,6 +28,13 @@ set grid_m6 {0.288 0.096 5.4 0.513}
 # of run 19 read 0.35% of drop.
 set grid_macro_m5 {0.12 0.072 1.08 0.3}
 
+# Global routing keeps 10% of the vertical layers free for the detailed router, not 25%. Each
+# lane's pick and the snoop, finish and response units read every table entry, and in a block
+# twice as tall as it is wide those wires cross its middle rows on M3 and M5. With 25% on every
+# layer, run 36's tracker ended global routing with 3,051 vertical overflows in the band from
+# 95 to 123 um (trial 35, 280 at 80 to 90 um), and the router asked for 10%.
+set layer_adjustments {M3 0.10 M5 0.10}
+
 # Placement
 set place_density 0.65
 
