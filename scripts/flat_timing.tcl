@@ -59,8 +59,8 @@ set gates [gate_enable_line dir_slice $mode $corner $out/gates.rpt]
 # latest output (25% of the period in a bank, 20% in the tracker). Outside shift, a bank's
 # lookup inputs may come until 35% of the period and its BIST inputs until 50%, since they reach
 # the register files' clock gates in the same cycle (flow/dir_bank/dir_bank.sdc), and the
-# tracker's BIST inputs until 50% (flow/dir_tracker/dir_tracker.sdc). Each arrival is the
-# worse of the rising and falling edge.
+# tracker's BIST inputs until 50% (flow/dir_tracker/dir_tracker.sdc). The rising and the
+# falling arrival are each held to every budget.
 proc budgets {partition period} {
     set shares [expr {$partition eq "u_tracker" ? {0.65 0.20} : {0.70 0.25}}]
     lassign $shares input output
@@ -80,11 +80,13 @@ proc input_max_budget {partition port period mode} {
     }
     return [dict get [budgets $partition $period] input_max]
 }
-proc latest_arrival {pin} {
-    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
-proc earliest_arrival {pin} {
-    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+# Least margin of each budget by port and edge. An untimed edge reads -INF or INF, so its
+# margin is infinite and never the least.
+proc keep {figure port edge margin} {
+    upvar margins margins
+    if {![dict exists $margins $figure $port $edge] || $margin < [dict get $margins $figure $port $edge]} {
+        dict set margins $figure $port $edge $margin
+    }
 }
 set latencies [dict get [::clock_arrival::latencies] clk]
 set failures 0
@@ -94,6 +96,10 @@ puts $table [format "%-10s %10s %12s %12s %12s" partition mean_ps input_max inpu
 # Each input port's latest-arrival budget and latest arrival, for the budget document
 set port_table [open $out/port_budgets.rpt w]
 puts $port_table [format "%-10s %-20s %10s %10s" partition port budget_ps arrival_ps]
+# Each budget's port with the least margin, its margin on each edge, and the edge that set it
+set edge_table [open $out/worst_ports.rpt w]
+puts $edge_table [format "%-10s %-11s %-4s %9s %9s  %s" partition budget edge rise_ps fall_ps port]
+set edges {rise fall}
 foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
     set times {}
     dict for {pin corners} $latencies {
@@ -107,7 +113,7 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
     lappend partition_means $partition $mean
     set budget [budgets $partition $period]
-    set worst [dict create input_max inf input_min inf output_max inf]
+    set margins [dict create]
     set port_latest [dict create]
     foreach pin [get_pins $partition/*] {
         set port [get_property $pin lib_pin_name]
@@ -115,25 +121,54 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
         set net [get_nets -quiet $partition/$port]
         if {$net eq ""} continue
         set direction [get_property $pin direction]
+        set input_budget [input_max_budget $partition $port $period $mode]
         foreach leaf [get_pins -quiet -of_objects $net] {
             if {[get_property $leaf is_hierarchical]} continue
             set leaf_direction [get_property $leaf direction]
-            if {$direction eq "input" && $leaf_direction eq "input"} {
-                set late [expr {[latest_arrival $leaf] - $mean}]
-                set early [expr {[earliest_arrival $leaf] - $mean}]
-                dict set worst input_max [expr {min([dict get $worst input_max], [input_max_budget $partition $port $period $mode] - $late)}]
-                if {![dict exists $port_latest $port] || $late > [dict get $port_latest $port]} {
-                    dict set port_latest $port $late
+            foreach edge $edges {
+                set late [expr {[get_property $leaf arrival_max_$edge] - $mean}]
+                if {$direction eq "input" && $leaf_direction eq "input"} {
+                    set early [expr {[get_property $leaf arrival_min_$edge] - $mean}]
+                    keep input_max $port $edge [expr {$input_budget - $late}]
+                    keep input_min $port $edge [expr {$early - [dict get $budget input_min]}]
+                    if {![dict exists $port_latest $port] || $late > [dict get $port_latest $port]} {
+                        dict set port_latest $port $late
+                    }
+                } elseif {$direction eq "output" && $leaf_direction eq "output"} {
+                    keep output_max $port $edge [expr {[dict get $budget output_max] - $late}]
                 }
-                dict set worst input_min [expr {min([dict get $worst input_min], $early - [dict get $budget input_min])}]
-            } elseif {$direction eq "output" && $leaf_direction eq "output"} {
-                set late [expr {[latest_arrival $leaf] - $mean}]
-                dict set worst output_max [expr {min([dict get $worst output_max], [dict get $budget output_max] - $late)}]
             }
         }
     }
     dict for {port late} $port_latest {
         puts $port_table [format "%-10s %-20s %10.1f %10.1f" $partition $port [input_max_budget $partition $port $period $mode] $late]
+    }
+    set worst [dict create]
+    foreach figure {input_max input_min output_max} {
+        set least inf
+        set least_port -
+        set least_edge -
+        if {[dict exists $margins $figure]} {
+            dict for {port by_edge} [dict get $margins $figure] {
+                dict for {edge margin} $by_edge {
+                    if {$margin < $least} {
+                        set least $margin
+                        set least_port $port
+                        set least_edge $edge
+                    }
+                }
+            }
+        }
+        dict set worst $figure $least
+        set shown {}
+        foreach edge {rise fall} {
+            if {[dict exists $margins $figure $least_port $edge]} {
+                lappend shown [format %.1f [dict get $margins $figure $least_port $edge]]
+            } else {
+                lappend shown -
+            }
+        }
+        puts $edge_table [format "%-10s %-11s %-4s %9s %9s  %s" $partition $figure $least_edge {*}$shown $least_port]
     }
     puts $table [format "%-10s %10.1f %12.1f %12.1f %12.1f" $partition $mean \
         [dict get $worst input_max] [dict get $worst input_min] [dict get $worst output_max]]
@@ -145,6 +180,7 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
 }
 close $table
 close $port_table
+close $edge_table
 
 # Clock across the levels: insertion at the top's registers, each partition's mean against
 # it (at most 5% of the period apart), and the skew over every register of the slice
@@ -177,6 +213,7 @@ close $summary
 puts $gates
 puts [exec cat $out/summary.rpt]
 puts [exec cat $out/budgets.rpt]
+puts [exec cat $out/worst_ports.rpt]
 puts [exec cat $out/clock.rpt]
 if {$setup < 0 || $hold < 0 || $failures} {
     puts "FLAT FAIL $mode $corner"
