@@ -74,6 +74,22 @@ flat-timing-bad:
 	done
 	@echo "flat timing rejects the bad input"
 
+# The top's SDC with a weak pull-down on bank 3's cfg_addr[2] feed must miss that input's
+# latest-input budget on the falling edge alone, and nothing else
+.PHONY: flat-timing-fall-bad
+flat-timing-fall-bad:
+	@rm -rf build/flat/fall_bad
+	@mkdir -p build/flat
+	@cat flow/dir_slice/dir_slice.sdc tests/cases/flat_weak_pulldown.sdc > build/flat/fall_bad.sdc
+	@if MODE=func CORNER=slow SDC=build/flat/fall_bad.sdc OUT=build/flat/fall_bad sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > build/flat/fall_bad.log 2>&1; then echo "flat timing passed the weak pull-down"; exit 1; fi
+	@grep -q "^FLAT FAIL" build/flat/fall_bad.log || { echo "flat timing failed on the weak pull-down for another reason"; exit 1; }
+	@grep -Eq '^flat func slow: setup [0-9.]+ ps, hold [0-9.]+ ps, 1 budget and clock misses$$' build/flat/fall_bad/func/slow/summary.rpt \
+	    || { echo "flat timing found more than the planted miss on the weak pull-down"; exit 1; }
+	@grep -E '^u_bank3 +input_max +fall +[0-9.]+ +-[0-9.]+ +cfg_addr\[2\]$$' build/flat/fall_bad/func/slow/worst_ports.rpt \
+	    || { echo "flat timing did not name the falling edge of bank 3's cfg_addr[2]"; exit 1; }
+	@echo "flat timing rejects the weak pull-down on its falling edge"
+
 # The clock-tree stage's register-file clock check on the placed bank: it passes the bank as
 # built and stops on a register file clocked around its gate or sharing one
 .PHONY: check-macro-clocks check-macro-clocks-bad
