@@ -50,7 +50,7 @@ signoff: signoff-dir_slice
 	for level in dir_bank dir_tracker dir_slice; do \
 	    grep -q '^SIGNOFF PASS' build/signoff_$$level.log || { echo "$$level is not signed off"; status=1; }; \
 	done; \
-	for check in flat-timing gate-timing flat-timing-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad scan-shift-gates-bad \
+	for check in flat-timing gate-timing flat-timing-bad flat-timing-fall-bad ir-sum ir-sum-bad xcheck xcheck-bad scan-shift scan-shift-bad scan-shift-gates-bad \
 	        check-floorplan-dir_bank check-floorplan-dir_tracker check-floorplan-dir_slice check-floorplan-faults \
 	        check-floorplan-lef-faults check-macro-clocks check-macro-clocks-bad slvt-share slvt-share-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \

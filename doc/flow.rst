@@ -137,6 +137,6 @@ The place stage stops on an unconstrained endpoint or unclocked register (``chec
 Flat timing and the IR sum
 --------------------------
 
-``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives, each taken at the worse of the rising and falling edge: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 0 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``, where ``worst_ports.rpt`` names, for each copy and budget, the port with the least margin, its margin on each edge and the edge that set it. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails, and only once it has written the budget row of every copy.
+``make flat-timing`` reads the final netlist and extracted parasitics of each level from its sign-off run under ``build/signoff/``, links the top with four bank copies and the tracker, each with its own parasitics by its instance path, and times the whole slice in ``func``, ``bist`` and ``shift`` at SS and FF (``scripts/flat_timing.tcl``, in ``sta``). Beside setup and hold it checks each partition's budgets against the arrivals that the top gives, each taken at the worse of the rising and falling edge: the latest input against 70% of the period after the partition's own mean clock arrival (65% for the tracker), the earliest input against 0 ps, and the latest output against 25% (20% for the tracker). It also checks that each partition's registers are clocked within 5% of the period of the top's own, and reports the skew over every register of the slice. Reports go to ``build/flat/MODE/CORNER/``, where ``worst_ports.rpt`` names, for each copy and budget, the port with the least margin, its margin on each edge and the edge that set it. ``make flat-timing-bad`` runs it with the top's clock cut to 900 ps and passes only if it fails, and only once it has written the budget row of every copy. ``make flat-timing-fall-bad`` gives the top's repeater ahead of bank 3's ``cfg_addr[2]`` a weak pull-down, a falling delay of 150 ps with the rising one as timed (``tests/cases/flat_weak_pulldown.sdc``), and passes only if the one miss is that input's latest-input budget, set by its falling edge while its rising edge meets it.
 
 ``make ir-sum`` adds the worst static drop of the top and the worst of the partitions from their sign-off runs and holds the sum to 3%. ``make ir-sum-bad`` feeds it reports that add up to 3.1% (``tests/cases/ir_sum_bad/``).
