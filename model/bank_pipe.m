@@ -86,7 +86,7 @@ type
 
   Phase : enum {
     PHASE_FREE, PHASE_NEW, PHASE_PARKED, PHASE_REPLAY, PHASE_IN_PIPE, PHASE_RETRY_WAIT,
-    PHASE_COLLECT, PHASE_MEMWR_WAIT, PHASE_RELEASE
+    PHASE_COLLECT, PHASE_MEMWR_WAIT, PHASE_RELEASE, PHASE_RELEASING
   };
 
   -- One request per agent at a time, so tracker entry a belongs to agent a
@@ -593,6 +593,14 @@ begin
     end;
   end;
 
+  -- Victim release back, so its slot can take the entry's next victim
+  if l3.kind = LK_VICTIM_RELEASE then
+    if evict[l3.slot].phase != PHASE_RELEASING then
+      error "victim release result for a slot that is not releasing";
+    end;
+    evict[l3.slot].phase := PHASE_FREE;
+  end;
+
   -- Victim to its evict slot, in the same cycle as the result
   if l3.kind != LK_NONE & l3.insert then
     if evict[l3.insert_slot].phase != PHASE_FREE then
@@ -676,7 +684,7 @@ begin
       chosen := true;
       next.kind := LK_VICTIM_RELEASE;
       next.slot := k;
-      evict[k].phase := PHASE_FREE;
+      evict[k].phase := PHASE_RELEASING;
       undefine evict[k].line;
       undefine evict[k].dirty;
     end;
