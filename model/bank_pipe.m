@@ -670,23 +670,37 @@ begin
   end;
 end;
 
--- Tracker issue: releases, then replays, then new requests. The pick parameter
--- stands for the arbiter among entries of one class.
+-- Tracker issue: victim releases, releases, replays, then new requests. The pick
+-- parameter stands for the arbiter among entries of one class.
 procedure issue(pick : Agent; var next : Lookup);
 var chosen : boolean;
 var class : Phase;
+var stage_ready : boolean;
 begin
   clear_lookup(next);
 
+  -- In the cycle after a victim release, a release or replay that is ready goes
+  -- ahead of the next victim release, so that it can take the victim entry just freed
+  stage_ready := false;
+  if l0.kind = LK_VICTIM_RELEASE then
+    for a : Agent do
+      if tracker[a].phase = PHASE_RELEASE | tracker[a].phase = PHASE_REPLAY then
+        stage_ready := true;
+      end;
+    end;
+  end;
+
   chosen := false;
-  for k : Slot do
-    if !chosen & evict[k].phase = PHASE_RELEASE then
-      chosen := true;
-      next.kind := LK_VICTIM_RELEASE;
-      next.slot := k;
-      evict[k].phase := PHASE_RELEASING;
-      undefine evict[k].line;
-      undefine evict[k].dirty;
+  if !stage_ready then
+    for k : Slot do
+      if !chosen & evict[k].phase = PHASE_RELEASE then
+        chosen := true;
+        next.kind := LK_VICTIM_RELEASE;
+        next.slot := k;
+        evict[k].phase := PHASE_RELEASING;
+        undefine evict[k].line;
+        undefine evict[k].dirty;
+      end;
     end;
   end;
 
@@ -1050,6 +1064,13 @@ cover "lookup of a line whose victim release is in L3"
 
 cover "victim choice passes over a busy way"
   WAY_COUNT = 1 | (l3.kind = LK_REQUEST & l3.insert & exists w : Way do decided[w].busy end);
+
+-- Two victim releases can wait at once only with two victim entries and two lines
+-- that no way holds
+cover "a release or replay goes ahead of a waiting victim release"
+  VICTIM_COUNT = 1 | LINE_COUNT <= WAY_COUNT + 1 |
+  (l0.kind = LK_VICTIM_RELEASE & exists k : Slot do evict[k].phase = PHASE_RELEASE end &
+   exists a : Agent do tracker[a].phase = PHASE_RELEASE | tracker[a].phase = PHASE_REPLAY end);
 
 cover "retry arrives after a release was issued"
   l3.kind = LK_REQUEST & l3.result = RS_RETRY & l3.moved;
