@@ -753,6 +753,14 @@ begin
   if next.kind = LK_RELEASE then
     retire(next.agent);
   end;
+
+  -- A new request that can't go straight to the bank waits in its entry and is
+  -- picked later, as a replay is
+  for a : Agent do
+    if tracker[a].phase = PHASE_NEW then
+      tracker[a].phase := PHASE_REPLAY;
+    end;
+  end;
 end;
 
 -- One clock edge of the bank and the tracker
