@@ -19,8 +19,8 @@ const
   -- Compare what L2 uses with the entries and victims as last decided
   CHECK_L2_VIEW : true;
 
-  -- The two-way run leaves out the liveness proof, which costs five times the
-  -- search, and the cycles in which both lanes deliver
+  -- The two-way and three-line runs leave out the liveness proof, which costs four
+  -- to five times the search, and the cycles in which both lanes deliver
   CHECK_LIVENESS : true;
   PAIRED_ARRIVALS : true;
 

@@ -11,7 +11,7 @@ MODEL_CFLAGS := -O2 -mcx16
 # They run on one thread, so that the search is breadth first and the trace is the
 # shortest one and the same every time.
 
-model_passing := messages bank_pipe bank_pipe_two_ways
+model_passing := messages bank_pipe bank_pipe_two_ways bank_pipe_three_lines
 model_runs := $(model_passing)
 
 messages_model := messages
@@ -23,6 +23,11 @@ bank_pipe_expect := No error found.
 bank_pipe_two_ways_model := bank_pipe
 bank_pipe_two_ways_set := WAY_COUNT=2 LINE_COUNT=3 VICTIM_COUNT=1 CHECK_LIVENESS=false PAIRED_ARRIVALS=false
 bank_pipe_two_ways_expect := No error found.
+
+# Two evictions in flight at once, so that two victim releases wait together
+bank_pipe_three_lines_model := bank_pipe
+bank_pipe_three_lines_set := LINE_COUNT=3 CHECK_LIVENESS=false PAIRED_ARRIVALS=false
+bank_pipe_three_lines_expect := No error found.
 
 # Protocol fixes and agent rules
 model_runs += messages_no_stall_while_upgrading
