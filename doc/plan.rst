@@ -714,6 +714,9 @@ Properties
      - a request lookup never meets a busy entry, and a release always finds its busy entry
      - check at L2
    * - bank_pipe
+     - a victim goes only to an evict slot whose last victim release has come back from L3
+     - check at L3
+   * - bank_pipe
      - every request completes
      - liveness
 
@@ -738,15 +741,20 @@ Runs
    * - ``bank_pipe``
      - 1 way, 2 lines, 2 victim entries, liveness
      - pass
-     - 61,380
-     - 16
+     - 63,655
+     - 15
    * - ``bank_pipe_two_ways``
      - 2 ways, 3 lines, 1 victim entry, no liveness, one arrival a cycle
      - pass
-     - 2,007,860
-     - 132
+     - 2,021,492
+     - 150
+   * - ``bank_pipe_three_lines``
+     - 1 way, 3 lines, 2 victim entries, no liveness, one arrival a cycle
+     - pass
+     - 1,526,427
+     - 128
 
-Times were taken on a shared machine with a load average of about 10. The whole target, including generating and compiling thirteen verifiers, took 7.5 minutes.
+Times were taken on two threads on a shared machine whose load average rose from 2 to 9 during the runs. The whole target, including generating and compiling fourteen verifiers, took 9 minutes. Only ``bank_pipe_three_lines`` has two evictions in flight at once, so only it reaches two victim releases that wait together.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -817,7 +825,7 @@ The models settle these points, which the specification must state.
 * A tracker entry retires when its release is issued. A request parked on the line is replayed behind the release and sees its write through the L3 bypass.
 * A retry that reaches the tracker in the cycle in which a release is issued counts that release. Up to four releases can be issued between a lookup's issue and its retry in the model's timing, so the release count must not wrap within that interval.
 * The address match of a new request ignores an entry that retires in the same cycle. Two requests to one line that arrive in one cycle are ordered, and the second parks behind the first.
-* The victim is the lowest invalid way, else the first way that is not busy, counting from a pointer of the bank that moves past each victim, and it takes the lowest free victim entry. Evict slot releases are issued before entry releases.
+* The victim is the lowest invalid way, else the first way that is not busy, counting from a pointer of the bank that moves past each victim, and it takes the lowest free victim entry. Evict slot releases go ahead of entry releases, in the order given under Retries and releases.
 * A request lookup cannot meet a busy entry, because requests to a line with a live entry are parked. The bank may treat it as an error.
 
 What the models leave out
@@ -825,4 +833,4 @@ What the models leave out
 
 The message model has one line, three agents and memory queues of two entries, against four in the design. It omits uncorrectable entries, bias, the two homes, configuration and BIST, and it never uses CmpS or CmpE. Agents never drop a line silently and never send GetM from E. The data network, the completion channel and the snoop channel hold one message per agent, which the checks show is never exceeded for one line.
 
-The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. It issues an evict slot release ahead of any entry release, while the tracker lets a ready release or replay go first in the cycle right after a victim release. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. The model evicts the lowest way that is not busy, where the bank counts from its pointer. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways the liveness proof took longer than five minutes, so the two-way run checks safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way.
+The pipeline model has one set and two agents, each with one request outstanding, so tracker entries never run out and dispatch credits are not modelled. Releases and replays are issued as soon as they are ready, where the tracker picks them two cycles ahead of the lookup register. An evict slot sends all of its back-invalidations when its victim leaves L3, where the tracker sends one a cycle, and every victim in the model has a holder, so a slot loaded with an empty holder vector never occurs. Snoop responses reach the tracker in the cycle the agent answers, and grants take effect when the result leaves L3 or the tracker finishes, because message races are the first model's job. Every owner is taken as dirty. The model evicts the lowest way that is not busy, where the bank counts from its pointer. Egress credits are always available, and the bank's own MemRd and MemWr are not modelled. The release count is modelled as a flag set on every request lookup in flight when a release is issued. ECC, uncorrectable entries, initialization, BIST and the L1 set compare (there is one set) are left out. With two ways, or with three lines, the liveness proof took longer than five minutes (13 minutes with three lines), so those two runs check safety and deadlock only, with one arrival a cycle. Liveness and two arrivals in one cycle are checked with one way and two lines.
