@@ -19,8 +19,8 @@ const
   -- Compare what L2 uses with the entries and victims as last decided
   CHECK_L2_VIEW : true;
 
-  -- The two-way run leaves out the liveness proof, which costs five times the
-  -- search, and the cycles in which both lanes deliver
+  -- The two-way and three-line runs leave out the liveness proof, which costs four
+  -- to five times the search, and the cycles in which both lanes deliver
   CHECK_LIVENESS : true;
   PAIRED_ARRIVALS : true;
 
@@ -86,7 +86,7 @@ type
 
   Phase : enum {
     PHASE_FREE, PHASE_NEW, PHASE_PARKED, PHASE_REPLAY, PHASE_IN_PIPE, PHASE_RETRY_WAIT,
-    PHASE_COLLECT, PHASE_MEMWR_WAIT, PHASE_RELEASE
+    PHASE_COLLECT, PHASE_MEMWR_WAIT, PHASE_RELEASE, PHASE_RELEASING
   };
 
   -- One request per agent at a time, so tracker entry a belongs to agent a
@@ -593,6 +593,14 @@ begin
     end;
   end;
 
+  -- Victim release back, so its slot can take the entry's next victim
+  if l3.kind = LK_VICTIM_RELEASE then
+    if evict[l3.slot].phase != PHASE_RELEASING then
+      error "victim release result for a slot that is not releasing";
+    end;
+    evict[l3.slot].phase := PHASE_FREE;
+  end;
+
   -- Victim to its evict slot, in the same cycle as the result
   if l3.kind != LK_NONE & l3.insert then
     if evict[l3.insert_slot].phase != PHASE_FREE then
@@ -662,23 +670,37 @@ begin
   end;
 end;
 
--- Tracker issue: releases, then replays, then new requests. The pick parameter
--- stands for the arbiter among entries of one class.
+-- Tracker issue: victim releases, releases, replays, then new requests. The pick
+-- parameter stands for the arbiter among entries of one class.
 procedure issue(pick : Agent; var next : Lookup);
 var chosen : boolean;
 var class : Phase;
+var stage_ready : boolean;
 begin
   clear_lookup(next);
 
+  -- In the cycle after a victim release, a release or replay that is ready goes
+  -- ahead of the next victim release, so that it can take the victim entry just freed
+  stage_ready := false;
+  if l0.kind = LK_VICTIM_RELEASE then
+    for a : Agent do
+      if tracker[a].phase = PHASE_RELEASE | tracker[a].phase = PHASE_REPLAY then
+        stage_ready := true;
+      end;
+    end;
+  end;
+
   chosen := false;
-  for k : Slot do
-    if !chosen & evict[k].phase = PHASE_RELEASE then
-      chosen := true;
-      next.kind := LK_VICTIM_RELEASE;
-      next.slot := k;
-      evict[k].phase := PHASE_FREE;
-      undefine evict[k].line;
-      undefine evict[k].dirty;
+  if !stage_ready then
+    for k : Slot do
+      if !chosen & evict[k].phase = PHASE_RELEASE then
+        chosen := true;
+        next.kind := LK_VICTIM_RELEASE;
+        next.slot := k;
+        evict[k].phase := PHASE_RELEASING;
+        undefine evict[k].line;
+        undefine evict[k].dirty;
+      end;
     end;
   end;
 
@@ -730,6 +752,14 @@ begin
   end;
   if next.kind = LK_RELEASE then
     retire(next.agent);
+  end;
+
+  -- A new request that can't go straight to the bank waits in its entry and is
+  -- picked later, as a replay is
+  for a : Agent do
+    if tracker[a].phase = PHASE_NEW then
+      tracker[a].phase := PHASE_REPLAY;
+    end;
   end;
 end;
 
@@ -1042,6 +1072,13 @@ cover "lookup of a line whose victim release is in L3"
 
 cover "victim choice passes over a busy way"
   WAY_COUNT = 1 | (l3.kind = LK_REQUEST & l3.insert & exists w : Way do decided[w].busy end);
+
+-- Two victim releases can wait at once only with two victim entries and two lines
+-- that no way holds
+cover "a release or replay goes ahead of a waiting victim release"
+  VICTIM_COUNT = 1 | LINE_COUNT <= WAY_COUNT + 1 |
+  (l0.kind = LK_VICTIM_RELEASE & exists k : Slot do evict[k].phase = PHASE_RELEASE end &
+   exists a : Agent do tracker[a].phase = PHASE_RELEASE | tracker[a].phase = PHASE_REPLAY end);
 
 cover "retry arrives after a release was issued"
   l3.kind = LK_REQUEST & l3.result = RS_RETRY & l3.moved;
