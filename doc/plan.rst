@@ -822,7 +822,7 @@ The models settle these points, which the specification must state.
 * When memory is slow, one agent can owe memory more than two writebacks of one line. Memory pulls them in order, and the MemWr must tell the agent which one it pulls.
 * The pull is complete when the MemWr reaches memory, so a MemRd that arrives later returns the pulled data.
 * Responses never wait and snoops wait only for the agent's stall. The models give every link an arbitrary delay, so every order of arrival is checked.
-* A tracker entry retires when its release is issued. A request parked on the line is replayed behind the release and sees its write through the L3 bypass.
+* In the model a tracker entry retires when its release is issued, and a request parked on the line is replayed behind the release and sees its write through the L3 bypass. The tracker retires the entry later, when the release's result is back, and only then wakes the parked request. The model does not check that later order.
 * A retry that reaches the tracker in the cycle in which a release is issued counts that release. Up to four releases can be issued between a lookup's issue and its retry in the model's timing, so the release count must not wrap within that interval.
 * The address match of a new request ignores an entry that retires in the same cycle. Two requests to one line that arrive in one cycle are ordered, and the second parks behind the first.
 * The victim is the lowest invalid way, else the first way that is not busy, counting from a pointer of the bank that moves past each victim, and it takes the lowest free victim entry. Evict slot releases go ahead of entry releases, in the order given under Retries and releases.
