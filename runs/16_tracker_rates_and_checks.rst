@@ -57,6 +57,20 @@ Trial 35
 
 ``make THREADS=7 build/dir_tracker/groute.odb`` on a fresh clone at fc8a938, beside the CI run. The synthesized tracker has 55,122 cells where release 1.1's had 55,615. After placement the worst setup slack in the flow's mode is +6.2 ps at SS (run 34: -23.3 ps). After the clock tree it is -47.2 ps, TNS -317.7 ps, every worst path from the bank's ``vic_sharers`` inputs through about eight levels of the evict slots' empty and holder tests into ``u_evict_slots/state``; two hold buffers on each such input take 60 ps of it. The inputs arrive 764.4 ps into the cycle by their budget, so the slot's first-cycle use of the holders is what the layout cannot carry as it stands. Either the holders' test moves out of that cycle (for instance a registered empty flag, at the cost of a cycle that the plan's 4-cycle snoop does not leave) or the input budget changes with the bank's output timing; neither was tried. Global routing then stopped with congestion (``GRT-0116``, the router suggesting a layer adjustment of 16% in place of 25%), where run 34's tracker routed globally (core 12,861 um2 at 57.2% after placement, this trial 12,917 um2 at 57.7%); the congestion map was not read before the session ended, so its place and cause are not known.
 
+Run 36
+------
+
+``make -j3 THREADS=7 signoff`` on a fresh clone with an empty build folder and the lock beside it, started at 42b6cb6. That commit moves the evict slot's empty test out of the load cycle: a slot is loaded into SNOOP, and one whose holder vector is empty asks for its release from there, a cycle after the load as before. The holders go only into the vector register in their arrival cycle. The unit benches give the same figures as before, ``evict_rate`` included. The tracker's worst setup slack after the clock tree went from -47.2 ps (trial 35) to +0.3 ps.
+
+The bank, laid out for the first time against the derated register-file hold check, left global routing with +10.6 ps of hold at FF from ``bist_data`` into ``u_sram_d3`` ``wdata_in[50]``, and sign-off on the routed extraction read -1.8 ps there (2 of 2,478 endpoints). Setup had +38.7 ps. Commit af1145f raises the bank's hold margin to 25 ps at the tree and 20 ps at global routing. The bank was rebuilt in the same clone from its floorplan and signed off with hold +18.9 ps and setup +18.9 ps at 25.73 mW. Sign-off then asked for the pending hold row to be removed, and with it gone the bank is SIGNOFF PASS (--record).
+
+The tracker's global routing stopped again, much worse than in trial 35::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 10%
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report has 3,051 vertical and 16 horizontal overflows, all in a band from 95 to 123 um across the whole width (trial 35: 280 vertical ones at 80 to 90 um). Their nets are mostly the table's (``u_txn_table``) and its readers' (``u_issue``, ``u_evict_slots``, ``u_snoop_fanout``, ``u_finish``, ``u_ack_collect``). Cell density in 5 um bins is even (about 55%), so no crowded region causes it. Global placement's wire length is 14% above run 34's (trial 35: 17%), with the rate mends and the derated register-file checks as the only changes that it reads. In a block twice as tall as it is wide, the wires between the table and its readers cross the middle rows on the vertical layers. A global-routing trial on trial 35's tree with 20% kept free on M3 and M5 still left 34 overflows in its band. Commit b721226 keeps 10% of M3 and M5 free, as the router suggests, and 25% of the horizontal layers. The tracker was rebuilt from its floorplan in the same clone (the same placement, since nothing that it reads changed) and routed globally without overflow in 287 s, at -15.0 ps setup (TNS -71.9 ps) and +4.3 ps hold after repair (run 34: -7.5 ps and +4.7 ps). Its detailed routing began with 43,678 violations, against 29,347 in run 34.
+
 Open
 ----
 

@@ -474,8 +474,8 @@ def read_paths(path, problems):
     return paths
 
 
-# A report left by another clock or other constraints is refused. The bad-input check of flat
-# timing writes a 900 ps report into the same folder as the func run at SS.
+# A report left by another clock or other constraints is refused, such as one of the 900 ps
+# bad-input run if it were copied over the func run at SS.
 def check_paths(path, paths, sdc, side, problems):
     for timed in paths:
         wrong = [edge for edge in timed["edges"] if edge not in (0.0, sdc.period)]
