@@ -71,10 +71,46 @@ The tracker's global routing stopped again, much worse than in trial 35::
 
 The congestion report has 3,051 vertical and 16 horizontal overflows, all in a band from 95 to 123 um across the whole width (trial 35: 280 vertical ones at 80 to 90 um). Their nets are mostly the table's (``u_txn_table``) and its readers' (``u_issue``, ``u_evict_slots``, ``u_snoop_fanout``, ``u_finish``, ``u_ack_collect``). Cell density in 5 um bins is even (about 55%), so no crowded region causes it. Global placement's wire length is 14% above run 34's (trial 35: 17%), with the rate mends and the derated register-file checks as the only changes that it reads. In a block twice as tall as it is wide, the wires between the table and its readers cross the middle rows on the vertical layers. A global-routing trial on trial 35's tree with 20% kept free on M3 and M5 still left 34 overflows in its band. Commit b721226 keeps 10% of M3 and M5 free, as the router suggests, and 25% of the horizontal layers. The tracker was rebuilt from its floorplan in the same clone (the same placement, since nothing that it reads changed) and routed globally without overflow in 287 s, at -15.0 ps setup (TNS -71.9 ps) and +4.3 ps hold after repair (run 34: -7.5 ps and +4.7 ps). Its detailed routing began with 43,678 violations, against 29,347 in run 34.
 
+Half-perimeter wire length of the placed tracker, summed by the unit that drives each net (signal nets, ``place.odb``), shows where the 14% went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - run 34 (um)
+     - run 36 (um)
+   * - tracker's own cells and buffers
+     - 100,748
+     - 130,049
+   * - ``u_issue``
+     - 35,701
+     - 48,339
+   * - ``u_snoop_fanout``
+     - 15,627
+     - 19,581
+   * - ``u_finish``
+     - 13,906
+     - 17,403
+   * - ``u_txn_table``
+     - 150,044
+     - 151,955
+   * - ``u_evict_slots``
+     - 36,820
+     - 34,077
+
+Among the tracker's own buffers, those that repeat the table's sharer vectors (``entry_vector``) grew from 2,863 to 12,839 um, and those behind ``u_issue``'s own nets from 186 to 6,531 um. Release 1.1's picks read the same entry fields but the bank, so the growth is not a new bus. Why the placer spread the readers further was not traced.
+
+Checks added after trial 35
+---------------------------
+
+``make flat-timing-fall-bad`` appends ``tests/cases/flat_weak_pulldown.sdc`` to the top's SDC. It gives the top's last repeater before bank 3's ``cfg_addr[2]`` a 150 ps fall and leaves its rise as timed. On run 34 at SS in ``func`` that pin had the least latest-input margin of any partition pin (77.2 ps falling, 91.8 ps rising). Flat timing then reports exactly one miss, ``u_bank3 input_max fall 91.8 -44.1 cfg_addr[2]`` in the new ``worst_ports.rpt``, and fails. A copy of the script that reads the rising edge only, and the script as it was before the two-edge change, both pass the same input (+91.8 ps). The good input still passes with setup +5.4 ps. The planted 150 ps is sized from run 34's margin, so a layout with over 121 ps of falling margin at that pin would make the target fail with its own message.
+
+The pipeline model (``model/bank_pipe.m``) now follows the tracker's release timing. An evict slot stays busy until its release result is back, a victim release gives way in the cycle after another, and a new request that cannot go at once waits like a replay. A new run with three lines has two evictions in flight. ``make model MODEL_THREADS=2`` gives every run its expected result, ``bank_pipe`` with 63,655 states (was 61,380) and ``bank_pipe_three_lines`` with 1,526,427 in 128 s, without a liveness proof. The model retires a tracker entry when its release is issued, where the tracker waits for the release result, and it has no slot with an empty holder vector.
+
 Open
 ----
 
-* The tracker, and so every level, needs a new layout and sign-off with these changes; the clock-tree miss and the global-routing congestion above come first.
-* ``evict_rate`` misses the plan's rate (above). The Murphi pipeline model still issues evict-slot releases strictly first and was not run again.
-* No bad input fails only through a falling-edge arrival, so the two-edge code of flat timing is exercised by ``make flat-timing-bad`` but not proven by a failure of its own.
+* The tracker was in detailed routing when this record was last written (925 violations in its eleventh pass, falling), and the top had not been built. Sign-off of the tracker and the top, flat timing in every mode and the own checks on the new layout, and the README, maps and budgets from that run are still to come.
+* ``evict_rate`` misses the plan's rate (above). The plan's ``(11 + t) / 4`` leaves no cycle between a victim release's L3 and the next eviction's, which one lookup a cycle at L3 cannot give.
+* The tracker's detailed routing converges more slowly with 10% of M3 and M5 free than run 34's did with 25% (43,678 violations in the first pass against 29,347, 925 in the eleventh against 0 in the sixth). Reducing the wire length of the table's readers would be the lasting fix.
 * The register files' power and the timing through them rest on a typical view only, so those figures are estimates.
