@@ -55,6 +55,6 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 34,dir_slice,route,+21.6,0,+17.2,0,0,50428 core,"record 15: same make; 12 feed swaps, bank 2 bounded at -13.0 ps at SS; SIGNOFF PASS (--record); power 131.11 mW, IR 0.863%; flat timing passes in every mode with no budget miss, setup +5.4 ps, hold +10.0 ps at FF; every own check passes; release 1.1"
 35,dir_tracker,cts,-47.2,-317.7,,,,,"record 16: make THREADS=7 build/dir_tracker/groute.odb on a fresh clone at fc8a938 (tracker rates mended); placed +6.2 ps, after the clock tree -47.2 ps on vic_sharers inputs into the evict slots; global routing stopped with congestion (GRT-0116)"
 36,dir_bank,route,+38.7,0,-1.8,0,0,6000.5 core,"record 16: make -j3 THREADS=7 signoff on a fresh clone at 42b6cb6 (slot empty test registered); register-file hold check derated; SIGNOFF OPEN: hold -1.8 ps at FF, bist_data into u_sram_d3 wdata_in[50], +10.6 ps there after global routing"
-36,dir_bank,route,+18.9,0,+18.9,0,0,6000.5 core,"record 16: same clone at af1145f, hold margin 25 ps, rebuilt from its floorplan; SIGNOFF PASS (--record) once the pending hold row went (85ec0f3's signoff/pending); power 25.73 mW"
+36,dir_bank,route,+18.9,0,+18.9,0,0,6000.5 core,"record 16: same clone at af1145f, hold margin 25 ps, rebuilt from its floorplan; SIGNOFF PASS (--record) once the pending hold row went (496c37e); power 25.73 mW"
 36,dir_tracker,groute,,,,3067,,12917 core,"record 16: same clone at 42b6cb6; after the clock tree +0.3 ps; global routing stopped (GRT-0116) with 3,051 vertical and 16 horizontal overflows in a band from 95 to 123 um; global placement's wire length 14% above run 34's"
 36,dir_tracker,route,-15.0,-71.9,+4.3,0,380,12917 core,"record 16: same clone at b721226, 10% of M3 and M5 kept free in global routing; global routing without overflow in 287 s (slacks after its repair); detailed routing 43,678 violations after its first pass and 380 after its sixteenth, still running when the session landed"
