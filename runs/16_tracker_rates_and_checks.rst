@@ -110,7 +110,7 @@ The pipeline model (``model/bank_pipe.m``) now follows the tracker's release tim
 Open
 ----
 
-* The tracker was in detailed routing when this record was last written (380 violations after its sixteenth pass at 07:56 UTC, falling by 20% a pass), and the top had not been built. Sign-off of the tracker and the top, flat timing in every mode and the own checks on the new layout, and the README, maps and budgets from that run are still to come.
+* The tracker was in detailed routing when this record was last written (380 violations after its sixteenth pass at 07:56 UTC and 354 after its seventeenth at 08:10, the fall slowing from 20% to 7% a pass), and the top had not been built. Sign-off of the tracker and the top, flat timing in every mode and the own checks on the new layout, and the README, maps and budgets from that run are still to come.
 * ``evict_rate`` misses the plan's rate (above). The plan's ``(11 + t) / 4`` leaves no cycle between a victim release's L3 and the next eviction's, which one lookup a cycle at L3 cannot give.
 * The tracker's detailed routing converges more slowly with 10% of M3 and M5 free than run 34's did with 25% (43,678 violations in the first pass against 29,347, 380 after the sixteenth against none after the sixth). Reducing the wire length of the table's readers would be the lasting fix.
 * The register files' power and the timing through them rest on a typical view only, so those figures are estimates.
