@@ -215,8 +215,9 @@ module tracker_issue
   // the pick short. An entry leaves READY or RELEASE only when the table
   // takes it, in the cycle after its stage is loaded, so the copy leaves out
   // the lane's grant, its picks in stages 1 and 2 and its take, and never
-  // holds an entry on its way. Replays to a bank with no credit are left out
-  // too, so they can't hold up the lane.
+  // holds an entry on its way. A replay is copied whatever its bank's credit,
+  // since the counts are three cycles old when its lookup register is
+  // loaded; a stage that then finds no credit is picked again later.
   always_comb begin
     for (int lane_index = 0; lane_index < 2; lane_index++) begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -236,7 +237,7 @@ module tracker_issue
         logic own;
         own = (entry_lane[i] == lane_index[0]) & ~in_flight[lane_index][i];
         release_waiting[lane_index][i] <= want_release[i] & own;
-        lookup_waiting[lane_index][i] <= want_lookup[i] & own & credit_ok[entry_bank[i]];
+        lookup_waiting[lane_index][i] <= want_lookup[i] & own;
       end
     end
   end

@@ -42,7 +42,7 @@ slice_rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open
   exit 1
 }
 
-for test in slice_bank_rate slice_pair_rate; do
+for test in slice_bank_rate slice_pair_rate slice_alternate_rate; do
   (cd "$root" && timeout 600 "$build/obj_slice/Vtop_tb" "+test=$test") > "$build/$test.log" 2>&1 || true
   grep "^slice_" "$build/$test.log" || true
   if grep -qx "BENCH PASS" "$build/$test.log" && ! grep -q "BENCH FAIL" "$build/$test.log"; then

@@ -107,6 +107,8 @@ module top_tb;
   longint device_flits;
   int     open_pairs[logic [43:0]];
   logic [39:0] open_line[logic [11:0]];
+  bit     track_grants;
+  logic [43:0] granted[2][$];
 
   // Egress monitors
   int     cmp_waiting [8];
@@ -393,6 +395,9 @@ module top_tb;
     if (expected_mreq.exists(flit)) begin
       if (flit[2:0] == MEM_RD) begin
         close_request(flit[MREQ_AGENT_LSB +: 4], flit[MREQ_TXN_LSB +: 8]);
+        if (track_grants && flit[MREQ_GRANT_LSB +: 2] == ST_E) begin
+          granted[flit[MREQ_AGENT_LSB + 3]].push_back({flit[MREQ_AGENT_LSB +: 4], flit[MREQ_LINE_LSB +: 40]});
+        end
       end
       expected_mreq[flit]--;
       if (expected_mreq[flit] == 0) begin
@@ -1243,6 +1248,74 @@ module top_tb;
     check_credits_returned("pair rate");
   endtask
 
+  // Two requests a cycle with no waits on the banks' side: each channel sends
+  // in turn a GetS from I of a new line and a PutE of the oldest line that one
+  // of its agents got in E, whose MemRd has been seen, by that agent. hreq
+  // sends for host agents 0 to 7 in turn to banks 0 and 1, and dreq, one
+  // cycle later, for device agents 8 to 15 to banks 2 and 3. One count numbers
+  // the GetS of both channels and its low bit picks the bank of the pair, so
+  // a channel stays on one bank until the other channel misses a turn. Each
+  // sender keeps up to three flits queued. A PutE turn with no line in E
+  // carries a GetS instead, which fills the stream during warm-up.
+  task automatic test_slice_alternate_rate();
+    int          count;
+    bit          put_next[2];
+    int          agent_turn[2];
+    longint      host_start;
+    longint      device_start;
+    longint      taken;
+
+    rst_drive = 1'b0;
+    step(RESET_MIN_CYCLES);
+    rst_drive = 1'b1;
+    wait_started();
+    cfg_quiet = 1'b1;
+    track_grants = 1'b1;
+    count = 0;
+    put_next = '{1'b0, 1'b0};
+    agent_turn = '{0, 0};
+    host_start = host_flits;
+    device_start = device_flits;
+    for (int c = 0; c < 3300; c++) begin
+      if (c == 300) begin
+        host_start = host_flits;
+        device_start = device_flits;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        int queued;
+        queued = channel ? device_queue.size() : host_queue.size();
+        if ((channel == 1 && c == 0) || queued >= 3) begin
+          continue;
+        end
+        if (put_next[channel] && granted[channel].size() != 0) begin
+          logic [43:0] held;
+          held = granted[channel].pop_front();
+          send_request(channel[0], OP_PUTE, held[39:0], 1'b0, int'(held[42:40]));
+          put_next[channel] = 1'b0;
+        end else begin
+          send_request(channel[0], OP_GETS, line_at(channel * 2 + (count % 2), count % 128, 31'h10000 + 31'(count)),
+                       1'b0, agent_turn[channel]);
+          agent_turn[channel] = (agent_turn[channel] + 1) % 8;
+          count++;
+          put_next[channel] = 1'b1;
+        end
+      end
+      step();
+    end
+    taken = (host_flits - host_start) + (device_flits - device_start);
+    $display("slice_alternate_rate: %0d and %0d requests in 3000 cycles, %.3f a cycle", host_flits - host_start,
+             device_flits - device_start, real'(taken) / 3000.0);
+    if (taken < 5940) begin
+      fail($sformatf("the alternating stream took %.3f requests a cycle, below 1.98", real'(taken) / 3000.0));
+    end
+    drain("alternate rate", 3000);
+    track_grants = 1'b0;
+    granted[0].delete();
+    granted[1].delete();
+    cfg_quiet = 1'b0;
+    check_credits_returned("alternate rate");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -1257,6 +1330,7 @@ module top_tb;
       "fairness": test_fairness();
       "slice_bank_rate": test_slice_bank_rate();
       "slice_pair_rate": test_slice_pair_rate();
+      "slice_alternate_rate": test_slice_alternate_rate();
       default: fail({"unknown test ", test});
     endcase
     step(20);
