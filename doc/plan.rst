@@ -348,7 +348,7 @@ A victim entry is held from the L3 cycle of the lookup that evicted it to the L3
    * - 8 + t to 11 + t
      - victim release in L0 to L3, victim entry free
 
-With four victim entries a bank sustains one eviction every ``(11 + t) / 4`` cycles. For agent turnarounds of 1 to 9 cycles that is one eviction every 3 to 5 cycles for each bank. Each additional holder adds a cycle of fan-out, and an owner that had M adds the time for the MemWr to reach the pins. A bank that evicts faster retries the lookups that would evict, which costs throughput but nothing else.
+A victim entry takes its next eviction one cycle after the L3 of its victim release at the earliest, so with four victim entries a bank sustains one eviction every ``(12 + t) / 4`` cycles. For agent turnarounds of 1 to 9 cycles that is one eviction every 3.25 to 5.25 cycles for each bank. Each additional holder adds a cycle of fan-out, and an owner that had M adds the time for the MemWr to reach the pins. A bank that evicts faster retries the lookups that would evict, which costs throughput but nothing else.
 
 Uncorrectable entries
 ~~~~~~~~~~~~~~~~~~~~~

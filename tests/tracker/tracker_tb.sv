@@ -1926,12 +1926,19 @@ module tracker_tb;
     end
   endtask
 
-  // Forty GetS misses to forty full sets of bank 1, two a cycle. The rate is
-  // taken between each eviction and the fourth after it, which reuses its
-  // victim entry once all four are in use.
+  // Forty GetS misses to forty full sets of bank 1, two a cycle. A bank
+  // sustains one eviction every (12 + t) / 4 cycles: a victim entry is held
+  // 11 + t cycles from the evicting L3 to its release's L3, and the next
+  // eviction into it reaches L3 a cycle later at the earliest. The first four
+  // evictions go at once and the first reuses of their entries follow two
+  // cycles apart, and at the end the last waiting requests are woken by
+  // releases, so the sustained rate is taken from the fifth eviction, the
+  // first that reuses a victim entry, to the twenty-fifth, over five rounds
+  // of four. The rate over the whole stream is printed too.
   task automatic evict_stream(input int delay);
     real rate;
-    real plan;
+    real sustained;
+    real bound;
     real held;
     int span;
     finished.delete();
@@ -1952,20 +1959,19 @@ module tracker_tb;
       span += evictions[i + 4] - evictions[i];
     end
     rate = real'(span) / real'(4 * (evictions.size() - 4));
+    sustained = real'(evictions[24] - evictions[4]) / 20.0;
     held = 0.0;
     foreach (finished[i]) begin
       held += real'(finished[i].release_cycle + 3 - finished[i].vic_cycle);
     end
     held = held / real'(finished.size());
-    plan = real'(11 + delay) / 4.0;
-    $display("evict t=%0d: one eviction every %0.2f cycles (plan %0.2f), victim entry held %0.2f cycles on average, evictions from cycle %0d to %0d",
-             delay, rate, plan, held, evictions[0], evictions[evictions.size() - 1]);
-    // The first four evictions go at once, and near the end every waiting
-    // request is woken by a release, so the middle shows the sustained rate
-    $display("evict t=%0d: fifth to twenty-fifth eviction, one every %0.2f cycles", delay,
-             real'(evictions[24] - evictions[4]) / 20.0);
-    if (rate > plan) begin
-      fail($sformatf("t = %0d: one eviction every %0.2f cycles, the plan gives %0.2f", delay, rate, plan));
+    bound = real'(12 + delay) / 4.0;
+    $display("evict t=%0d: fifth to twenty-fifth eviction, one every %0.2f cycles (plan %0.2f)", delay, sustained,
+             bound);
+    $display("evict t=%0d: whole stream, one eviction every %0.2f cycles, victim entry held %0.2f cycles on average, evictions from cycle %0d to %0d",
+             delay, rate, held, evictions[0], evictions[evictions.size() - 1]);
+    if (sustained > bound) begin
+      fail($sformatf("t = %0d: one eviction every %0.2f cycles, the plan gives %0.2f", delay, sustained, bound));
     end
   endtask
 
