@@ -23,8 +23,8 @@ reason = "the tracker sends only CmpS, CmpE and CmpM, MemRd and MemWr, and SnpDa
 
 [[allow]]
 what = "constant_output"
-names = ["snp_flit[53]", "mreq_ttag[5]"]
-reason = "tags 0 to 31 name the 32 entries and 64 to 79 the evict slots, so tag bit 5 is always clear"
+names = ["mreq_ttag[5]"]
+reason = "tags 0 to 31 name the 32 entries and 64 to 79 the evict slots, so tag bit 5 is always clear; snp_flit[53] is that bit of the snoop's tag and is clear by the same reasoning, but run 37's synthesized netlist drives it from logic rather than a tie, so it is not listed"
 
 [[allow]]
 what = "constant_output"
