@@ -49,8 +49,8 @@ reason = "register read data above each tracker register's width, always zero"
 
 [[crossing]]
 scheme = "static"
-from = ["u_tracker.snp_flit[2]", "u_tracker.snp_flit[3]", "u_tracker.snp_flit[53]", "u_tracker.cmp_flit[2]", "u_tracker.mreq_flit[2]", "u_tracker.mreq_ttag[5]"]
-reason = "bits that the tracker never sets: bit 2 and 3 of the snoop opcode, bit 2 of the completion and memory opcodes it sends, and bit 5 of a tracker tag, which is zero with 32 entries and the evict slots from 64"
+from = ["u_tracker.snp_flit[2]", "u_tracker.snp_flit[3]", "u_tracker.cmp_flit[2]", "u_tracker.mreq_flit[2]", "u_tracker.mreq_ttag[5]"]
+reason = "bits that the tracker never sets: bit 2 and 3 of the snoop opcode, bit 2 of the completion and memory opcodes it sends, and bit 5 of the memory request tag, which is zero with 32 entries and the evict slots from 64. The snoop tag's bit 5 is zero too, but the tracker netlist drives it from logic, so it is timed as a synchronous path"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
