@@ -10,6 +10,14 @@ gds = "build/dir_tracker/final.gds"
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The tracker's own bench, on its ports alone, for the issue, eviction and response paths that the slice's pins hide
+[[extra_bench]]
+top = "tracker_tb"
+files = ["tests/tracker/tracker_tb.sv"]
+defines = ["PORTS_ONLY"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lane_turns", "+test=reset_evict", "+test=bist +stuck_macro=u_payload_host +stuck_bit=60 +stuck_value=0", "+test=random +seed=1", "+test=random +seed=2", "+test=same_line", "+test=snoop", "+test=retry", "+test=unexpected", "+test=evict", "+test=uncorrectable", "+test=credits"]
+
 # Outputs that the tracker's formats hold at zero
 [[allow]]
 what = "constant_output"

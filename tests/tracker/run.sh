@@ -49,7 +49,7 @@ run_test() {
 }
 
 sim() {
-  local tests=${*:-"latency init same_line snoop retry evict memwr_hold uncorrectable unexpected credits bank_rate pair_rate cfg bist snoop_rate finish_credit evict_timing evict_rate random"}
+  local tests=${*:-"latency init same_line snoop retry lane_turns evict reset_evict memwr_hold uncorrectable unexpected credits bank_rate pair_rate cfg bist snoop_rate finish_credit evict_timing evict_rate random"}
   for entries in 40 32 48; do
     if ! build_bench "$entries"; then
       echo "bench build FAIL for $entries entries (see $build/logs/build_$entries.log)"

@@ -10,6 +10,7 @@ module tracker_tb;
   localparam int SLOTS = BANKS * VICTIM_ENTRIES;
   localparam int RECORDS = 128;
   localparam int INIT_CYCLES = 24;
+  localparam int WATCHDOG_CYCLES = 200000;
 
   // Ports of the tracker
   logic                              clk;
@@ -98,9 +99,16 @@ module tracker_tb;
   logic                              bist_data;
   logic [1:0]                        bist_fail;
 
+  // The sign-off build keeps the default table size and reads only the
+  // tracker's ports, so PORTS_ONLY leaves out the size override and every
+  // probe inside dut
+`ifdef PORTS_ONLY
+  dir_tracker dut (
+`else
   dir_tracker #(
     .ENTRIES (ENTRIES)
   ) dut (
+`endif
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -208,6 +216,8 @@ module tracker_tb;
   int         drain_rate;
   int         egress_rate;
   int         agent_delay_max;
+  bit         victim_all_sharers;
+  bit         hold_answers;
   int         memwr_hold_max;
   bit         random_dispatch;
   bit         strict_retry;
@@ -311,6 +321,9 @@ module tracker_tb;
 
   directed_t  directed_queue [$];
   int         directed_wait;
+
+  // Lanes of the lookups that follow a retry, in order
+  int         replay_lanes [$];
 
   task automatic send_directed(input int lane, input int kind, input longint line, input int gap,
                                input bit force_retry, input bit force_empty_victim);
@@ -912,6 +925,8 @@ module tracker_tb;
         pick = $urandom_range(99, 0);
         if (requests[id].force_empty_victim) begin
           r.targets = '0;
+        end else if (victim_all_sharers) begin
+          r.targets = '1;
         end else if (pick < 50) begin
           r.exclusive = 1'b1;
           r.owner = $urandom_range(15, 0);
@@ -1002,8 +1017,16 @@ module tracker_tb;
         end
         lookup_open[l.ttag] = 1'b1;
         lookup_seen[l.ttag] = cycle;
+        if (requests[id].retries > 0) begin
+          replay_lanes.push_back(int'(l.agent >= 8));
+        end
+`ifdef PORTS_ONLY
+        // A new request reaches its lookup register two cycles after the pins, a replay later
+        lookup_replayed[l.ttag] = cycle - requests[id].sent_cycle > 2;
+`else
         lookup_replayed[l.ttag] = (dut.u_issue.take_valid[0] && int'(dut.u_issue.take_index[0]) == l.ttag)
                                 || (dut.u_issue.take_valid[1] && int'(dut.u_issue.take_index[1]) == l.ttag);
+`endif
       end else begin
         int ttag;
         ttag = l.ttag;
@@ -1298,7 +1321,7 @@ module tracker_tb;
     rsp_valid <= 1'b0;
     chosen = -1;
     foreach (responses[n]) begin
-      if (chosen < 0 && responses[n].due <= cycle) begin
+      if (chosen < 0 && !hold_answers && responses[n].due <= cycle) begin
         chosen = n;
       end
     end
@@ -1590,6 +1613,7 @@ module tracker_tb;
       if ($countones(lk_valid) >= 2) begin
         covered_dual_issue++;
       end
+`ifndef PORTS_ONLY
       if (dut.u_issue.same_bank) begin
         covered_pick_tie++;
         covered_pick_tie_kinds += int'(dut.u_issue.pick_release[0] != dut.u_issue.pick_release[1]);
@@ -1622,6 +1646,7 @@ module tracker_tb;
                          misfit ? "unexpected" : "fitting"));
         end
       end
+`endif
       init_history.push_back(int'(&bank_init_done));
       if (init_history.size() > 8) begin
         void'(init_history.pop_front());
@@ -1684,12 +1709,14 @@ module tracker_tb;
     end
     if (waited >= limit) begin
       fail($sformatf("not drained after %0d cycles: %0d of %0d requests done", limit, requests_done, requests_sent));
+`ifndef PORTS_ONLY
       for (int t = 0; t < ENTRIES; t++) begin
         if (dut.u_txn_table.live[t]) begin
           $display("  entry %0d state %0d follower %0d/%0d line %h request %0d", t, dut.u_txn_table.state[t],
                    dut.u_txn_table.has_follower[t], dut.u_txn_table.follower[t], dut.u_txn_table.line[t], ttag_request[t]);
         end
       end
+`endif
     end
     // Egress queues empty out and every credit comes home
     egress_rate = 100;
@@ -1700,6 +1727,7 @@ module tracker_tb;
 
   task automatic check_credits_home();
     logic [31:0] data;
+`ifndef PORTS_ONLY
     for (int b = 0; b < BANKS; b++) begin
       if (dut.u_issue.cmp_count[b] != BANK_QUEUE_DEPTH || dut.u_issue.mreq_count[b] != BANK_QUEUE_DEPTH) begin
         fail($sformatf("bank %0d credits %0d and %0d after drain", b, dut.u_issue.cmp_count[b],
@@ -1710,6 +1738,7 @@ module tracker_tb;
         || dut.u_finish.mreq_credits != TRACKER_QUEUE_DEPTH) begin
       fail("tracker egress credits not home after drain");
     end
+`endif
     if (entry_credits != ENTRIES) begin
       fail($sformatf("dispatch holds %0d entry credits after drain", entry_credits));
     end
@@ -1779,13 +1808,18 @@ module tracker_tb;
     if (bist_fail != 2'b00) begin
       fail($sformatf("fail bits %b not cleared when bist_mode rose", bist_fail));
     end
+`ifndef PORTS_ONLY
     if (!dut.bist_active) begin
       fail("bist_active not set");
     end
+`endif
     bist_march();
     // A write to word 64 + 5 must leave word 5 at 0
     bist_command(1'b1, 64 + 5, 1'b1);
     bist_command(1'b0, 5, 1'b0);
+    // A read of word 64 + 7 compares nothing, so the write before it must not fail it
+    bist_command(1'b1, 64 + 7, 1'b1);
+    bist_command(1'b0, 64 + 7, 1'b0);
     @(negedge clk);
     bist_valid <= 1'b0;
     wait_cycles(3);
@@ -2060,6 +2094,8 @@ module tracker_tb;
     drain_rate = 70;
     egress_rate = 70;
     agent_delay_max = 12;
+    victim_all_sharers = 1'b0;
+    hold_answers = 1'b0;
     memwr_hold_max = 0;
     random_dispatch = 1'b0;
     strict_retry = 1'b0;
@@ -2238,6 +2274,95 @@ module tracker_tb;
         end
       end
 
+      // Two retried requests to one bank, one from each lane, wake on the
+      // victim release of a later request and are picked in the same cycle.
+      // The lanes must take turns at winning that tie.
+      "lane_turns": begin
+        int winners [$];
+        snoop_rate = 0;
+        retry_rate = 0;
+        victim_rate = 0;
+        agent_delay_max = 30;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        for (int round = 0; round < 6; round++) begin
+          replay_lanes.delete();
+          send_directed(0, REQ_GETS, line_from(0, round + 40, 40'h740 + round), 1, 1'b1, 1'b0);
+          send_directed(1, REQ_GETS, line_from(0, round + 60, 40'h780 + round), 1, 1'b1, 1'b0);
+          send_directed(0, REQ_GETS, line_from(0, round + 20, 40'h700 + round), 2, 1'b0, 1'b1);
+          drain(2000);
+          $display("lane_turns round %0d: replays from lanes %p", round, replay_lanes);
+          if (replay_lanes.size() != 2 || replay_lanes[0] == replay_lanes[1]) begin
+            fail($sformatf("round %0d: replays from lanes %p, expected one from each", round, replay_lanes));
+          end else begin
+            winners.push_back(replay_lanes[0]);
+          end
+        end
+        for (int n = 1; n < winners.size(); n++) begin
+          if (winners[n] == winners[n - 1]) begin
+            fail($sformatf("lane %0d won the tie to one bank in rounds %0d and %0d", winners[n], n - 1, n));
+          end
+        end
+      end
+
+      // A reset while two evict slots of bank 1 collect answers. Every answer
+      // that arrives after it names a free slot and is unexpected.
+      "reset_evict": begin
+        snoop_rate = 0;
+        retry_rate = 0;
+        victim_rate = 100;
+        victim_all_sharers = 1'b1;
+        hold_answers = 1'b1;
+        egress_rate = 100;
+        drain_rate = 100;
+        wait_cycles(INIT_CYCLES + 20);
+        send_directed(0, REQ_GETS, line_from(1, 10, 40'h900), 1, 1'b0, 1'b0);
+        send_directed(0, REQ_GETS, line_from(1, 11, 40'h901), 1, 1'b0, 1'b0);
+        wait_cycles(150);
+        for (int k = 0; k < 2; k++) begin
+          if (!records[64 + VICTIM_ENTRIES + k].active || records[64 + VICTIM_ENTRIES + k].snooped != 16'hFFFF) begin
+            fail($sformatf("evict slot %0d of bank 1 did not snoop all sixteen agents", k));
+          end
+        end
+
+        in_reset <= 1'b1;
+        rst_n <= 1'b0;
+        wait_cycles(RESET_MIN_CYCLES);
+        rst_n <= 1'b1;
+        in_reset <= 1'b0;
+
+        // The model forgets the evictions, as the banks would
+        responses.delete();
+        judged_cycle.delete();
+        judged_unexpected.delete();
+        expected_unexpected = 0;
+        for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+          records[64 + VICTIM_ENTRIES + k] = '{default: 0};
+          victim_busy[1][k] = 1'b0;
+        end
+        hold_answers = 1'b0;
+        wait_cycles(INIT_CYCLES + 20);
+
+        // Late answers to both slots
+        for (int k = 0; k < 2; k++) begin
+          for (int a = 0; a < AGENTS; a++) begin
+            @(negedge clk);
+            rsp_valid <= 1'b1;
+            rsp_opcode <= RSP_IHITI;
+            rsp_agent <= AGENT_W'(a);
+            rsp_ttag <= TTAG_W'(64 + VICTIM_ENTRIES + k);
+            judged_cycle.push_back(cycle + 1);
+            judged_unexpected.push_back(1'b1);
+            expected_unexpected++;
+          end
+        end
+        @(negedge clk);
+        rsp_valid <= 1'b0;
+        wait_cycles(10);
+        check_unexpected();
+      end
+
       // Evictions with and without dirty data
       "evict": begin
         victim_rate = 60;
@@ -2296,9 +2421,11 @@ module tracker_tb;
         random_dispatch = 1'b1;
         wait_cycles(3000);
         drain(4000);
+`ifndef PORTS_ONLY
         if (covered_replay_no_credit == 0) begin
           fail("no replay reached its lookup register without a credit");
         end
+`endif
       end
 
       // One bank takes a lookup every cycle from a stream of stale PutS to
@@ -2463,6 +2590,16 @@ module tracker_tb;
           fail($sformatf("status reads %h after BIST", data));
         end
         run_bist(fault_mask);
+        // A reset clears the fail bits
+        in_reset <= 1'b1;
+        rst_n <= 1'b0;
+        wait_cycles(RESET_MIN_CYCLES);
+        if (bist_fail != 2'b00) begin
+          fail($sformatf("fail bits %b not cleared by reset", bist_fail));
+        end
+        rst_n <= 1'b1;
+        in_reset <= 1'b0;
+        wait_cycles(INIT_CYCLES + 20);
         // Traffic after a good march writes the payload again
         if (fault_mask == 2'b00) begin
           random_dispatch = 1'b1;
@@ -2489,10 +2626,12 @@ module tracker_tb;
         wait_cycles(20000);
         drain(8000);
         check_unexpected();
+`ifndef PORTS_ONLY
         if (covered_pick_tie_kinds == 0 || covered_stage_yield == 0) begin
           fail($sformatf("picks not met: %0d picks of a release and a replay to one bank, %0d stages behind a victim release",
                          covered_pick_tie_kinds, covered_stage_yield));
         end
+`endif
       end
     endcase
 
@@ -2508,9 +2647,19 @@ module tracker_tb;
              covered_pick_tie, covered_pick_tie_kinds, covered_stage_yield, covered_victim_wait, covered_replay_no_credit);
     if (errors == 0) begin
       $display("TEST %s ENTRIES=%0d PASS", test_name, ENTRIES);
+      $display("BENCH PASS");
     end else begin
       $display("TEST %s ENTRIES=%0d FAIL (%0d errors)", test_name, ENTRIES, errors);
+      $display("BENCH FAIL");
     end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("TEST %s ENTRIES=%0d FAIL (watchdog after %0d cycles)", test_name, ENTRIES, WATCHDOG_CYCLES);
+    $display("BENCH FAIL");
     $finish;
   end
 
