@@ -127,6 +127,7 @@ proc feed_cost {inst slow fast} {
     set offsets [list [feed_offset $inst slow $slow] [feed_offset $inst fast $fast]]
     return [list [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] {*}$offsets]
 }
+set feed_swaps [dict create]
 if {[llength $partitions]} {
     set feed_log [open $build/reports/eco_feed_swaps.rpt w]
     set top_slow [top_mean $block slow]
@@ -174,6 +175,7 @@ if {[llength $partitions]} {
             set slow_after $slow
             set fast_after $fast
             incr swapped
+            dict lappend feed_swaps [$inst getName] [list $buffer $master]
         }
         puts $feed_log [format "%-9s %7d %9.1f %9.1f %6d %9.1f %9.1f %9.1f %9.1f" [$inst getName] $length \
             $slow_before $fast_before $swapped $slow_after $fast_after [input_margin $inst slow] [input_margin $inst fast]]
@@ -223,6 +225,35 @@ for {set round 0} {$round < 2} {incr round} {
         incr swapped_now
     }
     if {!$swapped_now} break
+}
+
+# The setup and slew swaps above can speed up a path into a partition. In run 37 they took bank
+# 3's earliest input (scan_en in shift) from 22.4 to 10.8 ps after its registers at SS, and flat
+# timing read it 5.5 ps before them. So each partition's feed swaps are undone again, the last
+# first, until its inputs are least_input ps after its registers at both corners once more.
+if {[llength $partitions]} {
+    set feed_log [open $build/reports/eco_feed_swaps.rpt a]
+    foreach inst $partitions {
+        set undone 0
+        set made [expr {[dict exists $feed_swaps [$inst getName]] ? [dict get $feed_swaps [$inst getName]] : {}}]
+        foreach swap [lreverse $made] {
+            if {min([input_margin $inst slow], [input_margin $inst fast]) >= $least_input} break
+            lassign $swap buffer master
+            set held [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            replace_cell [$buffer getName] $master
+            $buffer setDoNotTouch $held
+            incr undone
+        }
+        set slow_input [input_margin $inst slow]
+        set fast_input [input_margin $inst fast]
+        puts $feed_log [format "%-9s after repair: %d swaps undone, inputs %.1f ps at SS and %.1f ps at FF" \
+            [$inst getName] $undone $slow_input $fast_input]
+        if {min($slow_input, $fast_input) < $least_input} {
+            puts $feed_log "[$inst getName]: inputs still under $least_input ps with every feed swap undone"
+        }
+    }
+    close $feed_log
 }
 
 # Any other change would need routing, so the stage stops on one.
