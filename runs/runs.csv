@@ -58,3 +58,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 36,dir_bank,route,+18.9,0,+18.9,0,0,6000.5 core,"record 16: same clone at af1145f, hold margin 25 ps, rebuilt from its floorplan; SIGNOFF PASS (--record) once the pending hold row went (496c37e); power 25.73 mW"
 36,dir_tracker,groute,,,,3067,,12917 core,"record 16: same clone at 42b6cb6; after the clock tree +0.3 ps; global routing stopped (GRT-0116) with 3,051 vertical and 16 horizontal overflows in a band from 95 to 123 um; global placement's wire length 14% above run 34's"
 36,dir_tracker,route,-15.0,-71.9,+4.3,0,380,12917 core,"record 16: same clone at b721226, 10% of M3 and M5 kept free in global routing; global routing without overflow in 287 s (slacks after its repair); detailed routing 43,678 violations after its first pass and 380 after its sixteenth, still running when the session landed"
+37,dir_bank,route,+18.9,0,+18.9,0,0,6000.5 core,"record 17: make -j2 THREADS=7 on a fresh clone at 17f476f (lanes copy replays whatever their bank's credit); same bank as run 36; SIGNOFF PASS (--record); power 25.73 mW, IR 0.249%, 9,936 placed cells"
+37,dir_tracker,groute,-1.4,-6.4,+10.5,0,,12727 core,"record 17: same make; global placement wire length 323,714 um (run 36: 386,267); global routing without overflow in 126 s, 10% of M3 and M5 kept free"
+37,dir_tracker,route,+6.2,0,+3.6,0,0,12727 core,"record 17: make -j2 THREADS=12 signoff in the same clone; detailed routing 32,331 violations after the first pass and none after the twelfth, 1,857 s; SIGNOFF FAIL on mutants (22 of 30 by the slice bench) and a stale constant-output entry, then SIGNOFF PASS (--record) at 3b1a799 with the tracker bench as an extra bench (28 of 30); power 18.17 mW, IR 0.226%, 56,628 placed cells"
+37,dir_slice,route,+14.6,0,+23.0,0,0,50346 core,"record 17: same clone; routed in 829 s with no violation; flat timing failed in shift at SS (bank 3 scan_en -5.5 ps against its 0 ps earliest-input budget); rebuilt from its eco stage at b27d393 (three feed swaps undone); SIGNOFF PASS (--record); power 131.12 mW, IR 0.835%, 33,548 placed cells"

@@ -49,13 +49,13 @@ Every level is synthesized at full size, placed, given a clock tree, routed, rep
 
 What release 1.1 adds (records 14 and 15): a clock gate on each register file clock pin, shut while scan shifts (`rtl/clock_gate.sv`). The partitions' clock-tree stage places each register file's gates and its own clock buffer, and brings the register files to the registers' mean arrival; it stops on a register-file clock pin that is not behind a gate of its own. The bank's lookup and BIST inputs and the tracker's BIST inputs have new budgets, for the gates' enables. The top's feeds are sized from the middle arrival, and the top's eco stage brings each partition to the top's registers by threshold swaps, never later and never to less than 20 ps between a partition's earliest input and its registers. A slew stage repairs the partitions' routed wires. Power is 131.1 mW, from 258.8 mW; in the latency run of the bench it is 100.4 mW, from 254.7 mW (study in record 14).
 
-The project's own checks in run 34 (record 15): `make flat-timing` passes in all six mode and corner pairs with every partition budget met, `make gate-timing`, `make ir-sum` (1.192% against 3.0%), `make xcheck`, `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. The scan and BIST maps and the partition budgets (`doc/scan_map.rst`, `doc/bist_map.rst`, `doc/budgets.rst`) are generated from run 34, the budgets with main's flat timing (below).
+The project's own checks in run 34 (record 15): `make flat-timing` passes in all six mode and corner pairs with every partition budget met, `make gate-timing`, `make ir-sum` (1.192% against 3.0%), `make xcheck`, `make scan-shift` (every chain, and 68 register-file clock pins still during shift), the floorplan checker at every level and `make check-macro-clocks` pass, and every `-bad` twin fails on its planted fault. The scan and BIST maps and the partition budgets of release 1.1 were generated from run 34; those in `doc/` are now main's, from run 37 (below).
 
 The hand-off views of release 1.1 are those that `make views` built inside run 34: GDS, netlist, SPEF and the SDC of each mode for every level, the partitions' LEF and Liberty, and the slice's own LEF and Liberty at SS, TT and FF. They are build products and stay out of the repository; `doc/integration.rst` lists them with the target that builds each.
 
 What is thin in release 1.1: setup in the tracker (+3.0 ps) and hold in the bank (+4.7 ps) have little margin, and rest on register files with a typical view only. The 20 ps between a partition's earliest input and its registers is a margin on the difference between the eco stage's measure and flat timing (10.7 to 15.1 ps seen), not a proof. The tracker's register files are clocked 35 ps before its registers at SS. Logic registers are not gated. `flow/dir_slice/eco.tcl` repeats the shared eco stage with two changes.
 
-Main after release 1.1 (laid out in part; record 16, `runs/16_tracker_rates_and_checks.rst`). Commit fc8a938 changes the tracker's RTL so that it meets the plan's rates: each payload lane picks a waiting entry every cycle from any bank, and since 3eb6e1a whatever its bank's credit was when the lane copied its waiting entries, so a bank never idles while it has queue credit and an entry waits for it, except while the entry's lane picks for another bank or reads for a snoop or a finish (one lookup a cycle into each bank; 2.00 requests a cycle at the slice on two channels to different banks, where release 1.1 took 0.68 into one bank and 1.04 to 1.13 on two; 2.00 on two channels that each alternate a GetS of a new line and a PutE, `slice_alternate_rate`, where release 1.1 took 1.916 and the RTL before 3eb6e1a 1.935); the tracker uses a returned output credit in the cycle its input register holds it (15 snoops in 15 cycles, where release 1.1 took 18); and an eviction snoops 4 cycles after its L3 and releases its victim entry 8 + t cycles after it, for agents that answer t cycles after the snoop (release 1.1: 8 and 16 + t). The unit benches of the tracker (`tests/tracker/run.sh`) and the top (`tests/top/run.sh`) test each rate, and each of those tests fails on release 1.1's RTL. A bank sustains one eviction every (12 + t) / 4 cycles, as the plan states: the tracker bench's `evict_rate` stream of forty evictions into one bank gives 3.25, 4.25 and 5.25 cycles for t = 1, 5 and 9 from its fifth to its twenty-fifth eviction (3.34, 4.50 and 5.58 over the whole stream, with its start and end), and `signoff/pending` is empty. Commit cd9a1a0 makes three checks as strong as the plan states. The register files' 10% derate now reaches their own setup and hold checks (`-cell_check 1.10`, late and early) in both partitions' SDCs and, for flat timing, in the top's. Run 36's bank, laid out against that check with a hold margin of 25 ps, signs off with setup +18.9 ps at SS and hold +18.9 ps at FF (record 16). The tracker's and the flat design's worst slacks do not change. `make slvt-share` holds each routed level to 32% SLVT and is part of `make signoff` (22.8%, 17.7% and 7.5% on run 34). `make flat-timing` holds each partition budget to the worse of the rising and falling arrival; on run 34 it still passes in all six pairs, with bank 2's earliest input in `shift` at SS +3.5 ps, where the rising edge alone gave +4.6 ps. `doc/budgets.rst` is generated from that two-edge flat timing of run 34's sign-off runs. `make flat-timing-fall-bad` plants a weak pull-down on one bank input that misses its latest-input budget on the falling edge only, and must fail; on run 34 it does, and the rise-only reading passes it. In run 36 the evict slot no longer decodes the bank's holder vector in its arrival cycle (42b6cb6), so the tracker's clock tree ends at +0.3 ps where trial 35 missed by 47.2 ps, and global routing keeps 10% of M3 and M5 free (b721226), since the table's readers crossing the tall tracker overflowed its vertical layers. The tracker was still in detailed routing when this was written, and the top had not been built, so `make signoff` on main has not finished, and release 1.1's figures above are not figures of main.
+Main after release 1.1 (records 16 and 17, `runs/16_tracker_rates_and_checks.rst` and `runs/17_two_requests_and_layout.rst`). Commit fc8a938 changes the tracker's RTL so that it meets the plan's rates: each payload lane picks a waiting entry every cycle from any bank, and since 3eb6e1a whatever its bank's credit was when the lane copied its waiting entries, so a bank never idles while it has queue credit and an entry waits for it, except while the entry's lane picks for another bank or reads for a snoop or a finish (one lookup a cycle into each bank; 2.00 requests a cycle at the slice on two channels to different banks, where release 1.1 took 0.68 into one bank and 1.04 to 1.13 on two; 2.00 on two channels that each alternate a GetS of a new line and a PutE, `slice_alternate_rate`, where release 1.1 took 1.916 and the RTL before 3eb6e1a 1.935); the tracker uses a returned output credit in the cycle its input register holds it (15 snoops in 15 cycles, where release 1.1 took 18); and an eviction snoops 4 cycles after its L3 and releases its victim entry 8 + t cycles after it, for agents that answer t cycles after the snoop (release 1.1: 8 and 16 + t). The unit benches of the tracker (`tests/tracker/run.sh`) and the top (`tests/top/run.sh`) test each rate, and each of those tests fails on release 1.1's RTL. A bank sustains one eviction every (12 + t) / 4 cycles, as the plan states: the tracker bench's `evict_rate` stream of forty evictions into one bank gives 3.25, 4.25 and 5.25 cycles for t = 1, 5 and 9 from its fifth to its twenty-fifth eviction (3.34, 4.50 and 5.58 over the whole stream, with its start and end), and `signoff/pending` is empty. Commit cd9a1a0 makes three checks as strong as the plan states. The register files' 10% derate now reaches their own setup and hold checks (`-cell_check 1.10`, late and early) in both partitions' SDCs and, for flat timing, in the top's. `make slvt-share` holds each routed level to 32% SLVT, and `make flat-timing` holds each partition budget to the worse of the rising and falling arrival. Run 37 lays out every level on main's RTL: `make signoff` on a fresh clone at 17f476f, with the sign-off lists of 2da9dcc and 60caf3b, the tracker's extra bench of 3b1a799 and the top's eco change of b27d393 taken into the same clone and the top rebuilt from its eco stage (record 17). Every level is SIGNOFF PASS with `--record`, the lock compared: setup +18.9 / +6.2 / +14.6 ps at SS and hold +18.9 / +3.6 / +23.0 ps at FF (`dir_bank` / `dir_tracker` / `dir_slice`), 131.12 mW at TT in the throughput workload, IR 0.249% / 0.226% / 0.835% (1.084% summed), dies of 6,339.8, 13,248.6 and 52,329.6 um2, and 9,936, 56,628 and 33,548 placed cells. `make flat-timing` passes in all six mode and corner pairs with every partition budget met (setup +12.5 ps at SS, hold +7.7 ps at FF), and `make gate-timing`, `make ir-sum`, `make xcheck`, `make scan-shift`, the floorplan checks, `make check-macro-clocks` and `make slvt-share` (21.0%, 19.3% and 7.5%) pass, with every `-bad` twin failing on its planted fault. `make flat-timing-fall-bad` was resized to run 37's layout (a 450 ps fall, missing by 63.3 ps), since the 150 ps planted for run 34 no longer missed. `doc/scan_map.rst`, `doc/bist_map.rst` and `doc/budgets.rst` are generated from run 37. The tracker's mutants check passes only with the tracker's own bench as an extra bench (28 of 30 caught); that bench does not count at a release, where the slice bench alone catches 22 of 30. So `--release` was not run on run 37, and release 1.1 (eed3f7d) stays the latest release, whose figures above are not figures of main.
 
 The project's own checks are `make xcheck` (no control output unknown after reset, on Icarus), `make scan-shift` (every chain of every level shifts through the routed netlist, and no register file clock pulses while it does), `make check-floorplan`, `make check-macro-clocks`, `make flat-timing`, `make ir-sum`, `make slvt-share` and `make model`. Each has a `-bad` twin (the floorplan checker's is `check-floorplan-faults`; `scan-shift` and `flat-timing` have two) that must fail on a planted fault.
 
