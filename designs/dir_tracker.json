@@ -35,47 +35,29 @@
     "sync": true
   },
   "bench": {
-    "top": "dir_slice_tb",
+    "top": "tracker_tb",
     "files": [
-      "rtl/ecc_encode.sv",
-      "rtl/ecc_decode.sv",
-      "rtl/victim_buffer.sv",
-      "rtl/dir_pipe.sv",
-      "rtl/sram_2p_128x64.sv",
-      "rtl/bank_collar.sv",
-      "rtl/bank_init.sv",
-      "rtl/bank_regs.sv",
-      "rtl/dir_bank.sv",
-      "rtl/reset_pipe.sv",
-      "rtl/ingress.sv",
-      "rtl/dispatch.sv",
-      "rtl/egress_queue.sv",
-      "rtl/egress.sv",
-      "rtl/cfg_decoder.sv",
-      "rtl/bist_sequencer.sv",
-      "rtl/dir_slice.sv",
-      "tb/bench_pkg.sv",
-      "tb/dir_slice_tb.sv"
+      "tests/tracker/tracker_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/directed_walk.vec"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_tracker",
+    "defines": [
+      "PORTS_ONLY"
+    ],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=bist",
-      "+test=bist_fault +stuck_macro=u_bank2.*u_sram_d1 +stuck_bit=18 +stuck_value=1 +stuck_index=21",
-      "+test=bist_fault +stuck_macro=u_payload_device +stuck_bit=62 +stuck_value=0 +stuck_index=33",
-      "+test=bist_fault +stuck_macro=u_bank0.*u_sram_h1 +stuck_bit=23 +stuck_value=1 +stuck_index=1",
-      "+test=bist_fault +stuck_macro=u_bank3.*u_sram_d2 +stuck_bit=18 +stuck_value=1 +stuck_index=30",
-      "+test=reset",
+      "+test=lane_turns",
+      "+test=reset_evict",
+      "+test=bist +stuck_macro=u_payload_host +stuck_bit=60 +stuck_value=0",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=races",
-      "+test=config"
+      "+test=same_line",
+      "+test=snoop",
+      "+test=retry",
+      "+test=unexpected",
+      "+test=evict",
+      "+test=uncorrectable"
     ],
     "timescale": "1ns/1ps"
   },

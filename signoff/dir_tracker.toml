@@ -10,14 +10,6 @@ gds = "build/dir_tracker/final.gds"
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
-# The tracker's own bench, on its ports alone, for the issue, eviction and response paths that the slice's pins hide
-[[extra_bench]]
-top = "tracker_tb"
-files = ["tests/tracker/tracker_tb.sv"]
-defines = ["PORTS_ONLY"]
-timescale = "1ns/1ps"
-plusargs = ["+test=lane_turns", "+test=reset_evict", "+test=bist +stuck_macro=u_payload_host +stuck_bit=60 +stuck_value=0", "+test=random +seed=1", "+test=random +seed=2", "+test=same_line", "+test=snoop", "+test=retry", "+test=unexpected", "+test=evict", "+test=uncorrectable", "+test=credits"]
-
 # Outputs that the tracker's formats hold at zero
 [[allow]]
 what = "constant_output"
@@ -49,11 +41,6 @@ reason = "tracker registers are read only"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the register files' clock gates, the tracker's only ones, have their test inputs tied low, so test mode changes nothing in it"
-
-# The top's bench builds the whole slice, the banks' register files too
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

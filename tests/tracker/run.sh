@@ -29,7 +29,7 @@ lint() {
 # One bench binary for each table size
 build_bench() {
   local entries=$1
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
     -GENTRIES="$entries" --top-module tracker_tb \
     --Mdir "$build/obj_$entries" -o tracker_tb \
     $sources $macro "$here/tracker_tb.sv" > "$build/logs/build_$entries.log" 2>&1
@@ -49,7 +49,7 @@ run_test() {
 }
 
 sim() {
-  local tests=${*:-"latency init same_line snoop retry lane_turns evict reset_evict memwr_hold uncorrectable unexpected credits bank_rate pair_rate cfg bist snoop_rate finish_credit evict_timing evict_rate random"}
+  local tests=${*:-"latency init same_line snoop retry lane_turns evict reset_evict memwr_hold uncorrectable unexpected credits bank_rate pair_rate workload cfg bist snoop_rate finish_credit evict_timing evict_rate random"}
   for entries in 40 32 48; do
     if ! build_bench "$entries"; then
       echo "bench build FAIL for $entries entries (see $build/logs/build_$entries.log)"

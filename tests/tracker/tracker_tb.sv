@@ -99,6 +99,64 @@ module tracker_tb;
   logic                              bist_data;
   logic [1:0]                        bist_fail;
 
+  // Inputs reach the tracker 50 ps after the clock edge that the bench
+  // drives them on. A netlist with a clock tree clocks its registers a few
+  // delta cycles after clk in a simulation without delays, and would
+  // otherwise take such an input one cycle early. The reset and the scan
+  // inputs go straight to the ports, since the bench counts the tracker's
+  // initialization from the edge that releases the reset.
+`define TRACKER_INPUT(name) \
+  logic [$bits(name)-1:0] name``_pin; \
+  assign #0.05 name``_pin = name;
+
+  `TRACKER_INPUT(req_valid)
+  `TRACKER_INPUT(req_kind)
+  `TRACKER_INPUT(req_agent)
+  `TRACKER_INPUT(req_txn)
+  `TRACKER_INPUT(req_line)
+  `TRACKER_INPUT(req_home)
+  `TRACKER_INPUT(rsp_valid)
+  `TRACKER_INPUT(rsp_opcode)
+  `TRACKER_INPUT(rsp_agent)
+  `TRACKER_INPUT(rsp_ttag)
+  `TRACKER_INPUT(rs_valid)
+  `TRACKER_INPUT(rs_kind)
+  `TRACKER_INPUT(rs_ttag)
+  `TRACKER_INPUT(rs_targets)
+  `TRACKER_INPUT(rs_snoop_op)
+  `TRACKER_INPUT(rs_owner_valid)
+  `TRACKER_INPUT(rs_owner)
+  `TRACKER_INPUT(rs_forward)
+  `TRACKER_INPUT(rs_sharers)
+  `TRACKER_INPUT(rs_uncorrectable)
+  `TRACKER_INPUT(vic_valid)
+  `TRACKER_INPUT(vic_slot)
+  `TRACKER_INPUT(vic_home)
+  `TRACKER_INPUT(vic_set)
+  `TRACKER_INPUT(vic_tag)
+  `TRACKER_INPUT(vic_exclusive)
+  `TRACKER_INPUT(vic_owner)
+  `TRACKER_INPUT(vic_sharers)
+  `TRACKER_INPUT(bank_init_done)
+  `TRACKER_INPUT(bank_cmp_credit)
+  `TRACKER_INPUT(bank_mreq_credit)
+  `TRACKER_INPUT(bank_cmp_used)
+  `TRACKER_INPUT(bank_mreq_used)
+  `TRACKER_INPUT(snp_credit)
+  `TRACKER_INPUT(cmp_credit)
+  `TRACKER_INPUT(mreq_credit)
+  `TRACKER_INPUT(memwr_sent)
+  `TRACKER_INPUT(memwr_sent_ttag)
+  `TRACKER_INPUT(cfg_valid)
+  `TRACKER_INPUT(cfg_write)
+  `TRACKER_INPUT(cfg_addr)
+  `TRACKER_INPUT(cfg_wdata)
+  `TRACKER_INPUT(bist_mode)
+  `TRACKER_INPUT(bist_valid)
+  `TRACKER_INPUT(bist_write)
+  `TRACKER_INPUT(bist_addr)
+  `TRACKER_INPUT(bist_data)
+
   // The sign-off build keeps the default table size and reads only the
   // tracker's ports, so PORTS_ONLY leaves out the size override and every
   // probe inside dut
@@ -115,17 +173,17 @@ module tracker_tb;
     .test_mode        (1'b0),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
-    .req_valid        (req_valid),
-    .req_kind         (req_kind),
-    .req_agent        (req_agent),
-    .req_txn          (req_txn),
-    .req_line         (req_line),
-    .req_home         (req_home),
+    .req_valid        (req_valid_pin),
+    .req_kind         (req_kind_pin),
+    .req_agent        (req_agent_pin),
+    .req_txn          (req_txn_pin),
+    .req_line         (req_line_pin),
+    .req_home         (req_home_pin),
     .entry_credit     (entry_credit),
-    .rsp_valid        (rsp_valid),
-    .rsp_opcode       (rsp_opcode),
-    .rsp_agent        (rsp_agent),
-    .rsp_ttag         (rsp_ttag),
+    .rsp_valid        (rsp_valid_pin),
+    .rsp_opcode       (rsp_opcode_pin),
+    .rsp_agent        (rsp_agent_pin),
+    .rsp_ttag         (rsp_ttag_pin),
     .lk_valid         (lk_valid),
     .lk_kind          (lk_kind),
     .lk_ttag          (lk_ttag),
@@ -138,60 +196,63 @@ module tracker_tb;
     .lk_state         (lk_state),
     .lk_owner         (lk_owner),
     .lk_sharers       (lk_sharers),
-    .rs_valid         (rs_valid),
-    .rs_kind          (rs_kind),
-    .rs_ttag          (rs_ttag),
-    .rs_targets       (rs_targets),
-    .rs_snoop_op      (rs_snoop_op),
-    .rs_owner_valid   (rs_owner_valid),
-    .rs_owner         (rs_owner),
-    .rs_forward       (rs_forward),
-    .rs_sharers       (rs_sharers),
-    .rs_uncorrectable (rs_uncorrectable),
-    .vic_valid        (vic_valid),
-    .vic_slot         (vic_slot),
-    .vic_home         (vic_home),
-    .vic_set          (vic_set),
-    .vic_tag          (vic_tag),
-    .vic_exclusive    (vic_exclusive),
-    .vic_owner        (vic_owner),
-    .vic_sharers      (vic_sharers),
-    .bank_init_done   (bank_init_done),
-    .bank_cmp_credit  (bank_cmp_credit),
-    .bank_mreq_credit (bank_mreq_credit),
-    .bank_cmp_used    (bank_cmp_used),
-    .bank_mreq_used   (bank_mreq_used),
+    .rs_valid         (rs_valid_pin),
+    .rs_kind          (rs_kind_pin),
+    .rs_ttag          (rs_ttag_pin),
+    .rs_targets       (rs_targets_pin),
+    .rs_snoop_op      (rs_snoop_op_pin),
+    .rs_owner_valid   (rs_owner_valid_pin),
+    .rs_owner         (rs_owner_pin),
+    .rs_forward       (rs_forward_pin),
+    .rs_sharers       (rs_sharers_pin),
+    .rs_uncorrectable (rs_uncorrectable_pin),
+    .vic_valid        (vic_valid_pin),
+    .vic_slot         (vic_slot_pin),
+    .vic_home         (vic_home_pin),
+    .vic_set          (vic_set_pin),
+    .vic_tag          (vic_tag_pin),
+    .vic_exclusive    (vic_exclusive_pin),
+    .vic_owner        (vic_owner_pin),
+    .vic_sharers      (vic_sharers_pin),
+    .bank_init_done   (bank_init_done_pin),
+    .bank_cmp_credit  (bank_cmp_credit_pin),
+    .bank_mreq_credit (bank_mreq_credit_pin),
+    .bank_cmp_used    (bank_cmp_used_pin),
+    .bank_mreq_used   (bank_mreq_used_pin),
     .snp_valid        (snp_valid),
     .snp_flit         (snp_flit),
-    .snp_credit       (snp_credit),
+    .snp_credit       (snp_credit_pin),
     .cmp_valid        (cmp_valid),
     .cmp_flit         (cmp_flit),
-    .cmp_credit       (cmp_credit),
+    .cmp_credit       (cmp_credit_pin),
     .mreq_valid       (mreq_valid),
     .mreq_flit        (mreq_flit),
     .mreq_ttag        (mreq_ttag),
-    .mreq_credit      (mreq_credit),
-    .memwr_sent       (memwr_sent),
-    .memwr_sent_ttag  (memwr_sent_ttag),
+    .mreq_credit      (mreq_credit_pin),
+    .memwr_sent       (memwr_sent_pin),
+    .memwr_sent_ttag  (memwr_sent_ttag_pin),
     .idle             (idle),
-    .cfg_valid        (cfg_valid),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_valid        (cfg_valid_pin),
+    .cfg_write        (cfg_write_pin),
+    .cfg_addr         (cfg_addr_pin),
+    .cfg_wdata        (cfg_wdata_pin),
     .cfg_rvalid       (cfg_rvalid),
     .cfg_rdata        (cfg_rdata),
-    .bist_mode        (bist_mode),
-    .bist_valid       (bist_valid),
-    .bist_write       (bist_write),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
+    .bist_mode        (bist_mode_pin),
+    .bist_valid       (bist_valid_pin),
+    .bist_write       (bist_write_pin),
+    .bist_addr        (bist_addr_pin),
+    .bist_data        (bist_data_pin),
     .bist_fail        (bist_fail)
   );
 
   // Clock
+  real period_ns = 1.176;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #5 clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // Test settings
@@ -1668,7 +1729,7 @@ module tracker_tb;
 
   // Configuration read data comes exactly two cycles after the access
   always @(posedge clk) begin
-    cfg_history.push_back(int'(cfg_valid));
+    cfg_history.push_back(int'(cfg_valid_pin));
     if (cfg_history.size() > 3) begin
       void'(cfg_history.pop_front());
     end
@@ -2482,6 +2543,31 @@ module tracker_tb;
             drain(2000);
           end
         end
+      end
+
+      // Activity for power: the flit mix of the slice's throughput workload,
+      // a PutAck or a MemRd for each request, on both lanes to every bank
+      "workload": begin
+        real rate;
+        rate_settings();
+        stream_pool[0].delete();
+        stream_pool[1].delete();
+        for (int n = 0; n < 160; n++) begin
+          stream_pool[0].push_back(line_from(n % BANKS, (n * 37) % 128, 40'h6000 + 40'(n)));
+        end
+        for (int n = 0; n < 256; n++) begin
+          stream_pool[1].push_back(line_from((n + 2) % BANKS, (n / BANKS) * 2, 40'h8000 + 40'(n)));
+        end
+        stream_agents = '{0, 1, 2, 3, 4, 5, 6, 7};
+        stream_lanes = 3;
+        measure_stream(300, 3000, taken, lookups);
+        rate = real'(taken[0] + taken[1]) / 3000.0;
+        $display("workload: %0d and %0d requests in 3000 cycles, %.3f a cycle, lookups %0d %0d %0d %0d",
+                 taken[0], taken[1], rate, lookups[0], lookups[1], lookups[2], lookups[3]);
+        if (taken[0] + taken[1] < 5940) begin
+          fail($sformatf("the workload took %.3f requests a cycle, below 1.98", rate));
+        end
+        drain(2000);
       end
 
       // A GetM to a line that all sixteen agents share, then an eviction of a
