@@ -490,38 +490,38 @@ Clock gates. Each of the 34 register files has two clock gates, one on ``rclk`` 
 Floorplan
 ---------
 
-Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The counts are from the final databases of run 24 of ``runs/runs.csv`` at 32 tracker entries, with fill, decap and taps left out. They include the clock tree and the buffers that repair added.
+Outlines were first sized from the cell estimates at 0.15 um2 for an average cell and 54% starting utilization, counting standard cells and macros over the core area. The first synthesis at full size came out far from the estimates, so the flow now sizes each core from the synthesized area at 54%, and the planned sizes are corrected below. The counts are from the final databases of run 38 of ``runs/runs.csv`` at 32 tracker entries, with fill, decap and taps left out. They include the clock tree and the buffers that repair added.
 
 .. list-table::
    :header-rows: 1
 
    * - block
      - cells planned first
-     - cells routed (run 34)
+     - cells routed (run 38)
      - flops
      - die (um)
    * - ``dir_bank``
      - 21,000
-     - 9,176 each
+     - 9,944 each
      - 919
      - 79.5 x 79.7
    * - ``dir_tracker``
      - 22,000
-     - 57,886
-     - 5,460
+     - 56,630
+     - 5,448
      - 82.2 x 162.3
    * - ``dir_slice`` (own logic)
      - 10,000
-     - 33,558
+     - 33,553
      - 4,694
      - 268.7 x 194.7
    * - slice
      - 116,000
-     - 128,148
+     - 129,959
      -
      -
 
-The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,460 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,478 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 128,148 routed cells in run 34, the register files counted and fill, decap and taps left out, with the clock trees, the register files' 68 clock gates and 34 clock buffers, repair and hold buffers and the top's 1,478 channel repeaters, 10% over the planned 116,000, and no setting in the allowed range comes nearer (127,861 in run 26, release 1.0). The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
+The bank holds far less logic than planned, because its state is in the register files and the pipeline needs only about 900 flops. The tracker holds two and a half times the plan: its entries with their address compares, snoop vectors and follower links take 5,448 flops at 32 entries, and the hold and select multiplexers around them most of the rest. The top's queues and input buffers take 4,694 flops, and its count includes 1,449 channel repeaters. ``TRACKER_ENTRIES`` was set to 32, the lowest setting allowed, because the slice came to 125,850 placed cells at 40 entries. At 32 it is 129,959 routed cells in run 38, the register files and the partition instances counted and fill, decap and taps left out, with the clock trees, the register files' 68 clock gates and 34 clock buffers, repair and hold buffers and the top's 1,449 channel repeaters, 12% over the planned 116,000, and no setting in the allowed range comes nearer (127,861 in run 26, release 1.0, and 128,148 in run 34, release 1.1). The partitions' hold buffers for the 0 ps earliest-input budget of run 26 took the bank from 8,879 to 9,161 cells and the tracker from 56,771 to 57,650 (run 24 to run 26).
 
 The first sizing, from 0.15 um2 for an average cell, gave a 100 x 100 um bank, a 56 x 125 um tracker and a die of about 288 x 240 um. The synthesized areas replaced it.
 

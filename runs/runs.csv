@@ -62,3 +62,6 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 37,dir_tracker,groute,-1.4,-6.4,+10.5,0,,12727 core,"record 17: same make; global placement wire length 323,714 um (run 36: 386,267); global routing without overflow in 126 s, 10% of M3 and M5 kept free"
 37,dir_tracker,route,+6.2,0,+3.6,0,0,12727 core,"record 17: make -j2 THREADS=12 signoff in the same clone; detailed routing 32,331 violations after the first pass and none after the twelfth, 1,857 s; SIGNOFF FAIL on mutants (22 of 30 by the slice bench) and a stale constant-output entry, then SIGNOFF PASS (--record) at 3b1a799 with the tracker bench as an extra bench (28 of 30); power 18.17 mW, IR 0.226%, 56,628 placed cells"
 37,dir_slice,route,+14.6,0,+23.0,0,0,50346 core,"record 17: same clone; routed in 829 s with no violation; flat timing failed in shift at SS (bank 3 scan_en -5.5 ps against its 0 ps earliest-input budget); rebuilt from its eco stage at b27d393 (three feed swaps undone); SIGNOFF PASS (--record); power 131.12 mW, IR 0.835%, 33,548 placed cells"
+38,dir_bank,route,+18.9,0,+18.9,0,0,6000.5 core,"record 18: run 37's two makes on a fresh clone at 912b158; databases byte for byte run 37's; SIGNOFF PASS (--record, --release); power 25.73 mW, IR 0.249%, 9,936 placed cells"
+38,dir_tracker,route,+6.2,0,+3.6,0,0,12727 core,"record 18: same makes; detailed routing none after the twelfth pass, 2,346 s, databases byte for byte run 37's; the tracker bench is the level's bench; SIGNOFF PASS (--record, --release); power 24.06 mW in the tracker bench's workload, IR 0.315%, 56,628 placed cells"
+38,dir_slice,route,+14.6,0,+23.0,0,0,50346 core,"record 18: same makes; databases byte for byte run 37's; SIGNOFF PASS (--record, --release); power 137.01 mW, IR 0.835%, 33,548 placed cells; own checks pass; release 1.2"

@@ -24,14 +24,11 @@ dir_slice,excepted_endpoints,104
 dir_slice,exceptions,6
 dir_slice,hold_slack_ns,0.023017
 dir_slice,period_ns,1.176
-dir_slice,power_mw,131.119
+dir_slice,power_mw,137.007
 dir_slice,setup_slack_ns,0.014633
 dir_slice,synth_cells,25146
 dir_slice,timed_endpoints,36714
 dir_slice,wire_length_um,280396
-dir_tracker,bench_accepted_per_kcycle,2000
-dir_tracker,bench_bist_cycles,1438
-dir_tracker,bench_request_latency_cycles,9
 dir_tracker,cell_area_um2,7030.61
 dir_tracker,core_area_um2,12727
 dir_tracker,die_area_um2,13248.6
@@ -39,7 +36,7 @@ dir_tracker,excepted_endpoints,0
 dir_tracker,exceptions,4
 dir_tracker,hold_slack_ns,0.003613
 dir_tracker,period_ns,1.176
-dir_tracker,power_mw,18.1715
+dir_tracker,power_mw,24.0597
 dir_tracker,setup_slack_ns,0.006174
 dir_tracker,synth_cells,54413
 dir_tracker,timed_endpoints,40283
